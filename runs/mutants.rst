@@ -1,0 +1,54 @@
+==================
+Mutants at the top
+==================
+
+1. First run
+============
+
+``signoff run signoff/alabaster_dfe.toml --only mutants`` (05:25, 590 s) passed its bars but left six survivors:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/top/dfe_output_arbiter.v:225: u_arbiter.channel[5].u_fifo.push stuck at 1 in 'push[k] & capture_sob[k]'
+   survivor 3 (all): rtl/top/dfe_burst_queue.v:49: u_scheduler.channel[4].u_queue.slot[2].modem[2] stuck at 1
+   survivor 17 (all): rtl/channel/dfe_front.v:44: bit 11 of a constant inverted in 'valid_capture ? data_capture : 14'd0'
+   survivor 94 (control): rtl/channel/dfe_shaping_fir.v:80: the value after 'pair_first <= in_first;' inverted
+   survivor 106 (control): rtl/channel/dfe_resampler.v:58: 'total < 29'sh2000000' stuck at 1
+   survivor 108 (control): rtl/top/dfe_burst_queue.v:68: 'guard == 2'd0' stuck at 1
+
+2. Better tests
+===============
+
+Each survivor was made by hand in a scratch copy of the RTL, passed the old runs, and fails the extended run.
+The design was not changed.
+
+========  =================  ==========================================================================
+Survivor  Run extended       What now exposes it
+========  =================  ==========================================================================
+2         ``backpressure``   a burst dropped from its first beat must vanish whole, with no closing beat
+3         ``late``           a third burst on channel 4 lands in slot 2 with a modem whose neighbour differs in bit 2
+17        ``sync``           channel 7 runs a burst across the ``adc_valid`` gap
+94        ``loop_high``      corrections before a second burst make an odd gap inside a FIR pair
+106       ``late``           full-scale corrections on channel 5 make one input give two outputs
+108       ``late``           two bursts two cycles apart on channel 1, the second inside the start guard
+========  =================  ==========================================================================
+
+The same runs now also saturate both drop counters and reset two channels while their FIFOs drain.
+
+3. Result
+=========
+
+The run from a clean clone at 0c456bb caught 30 of 30 mutants over all modules and 20 of 20 in control logic at
+the top. At the partition it caught 30 of 30 and 19 of 20, with one survivor in the control draw:
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/channel/dfe_output.v:140: 'begin_pairs | take_on_time' stuck at 1 as the
+   condition of 'on_time <= sample;', in the logic of u_output.on_time
+
+This mutant changes no output. ``on_time`` is read only at an ``emit`` edge, and the only write to ``sample``
+between the on-time capture and that edge is the mid-symbol sample, written one edge before it, so the mutant's
+``on_time`` still holds the on-time sample there. A hand-made copy of it passed all sixteen runs. An earlier run of
+the same draw (05:16) proved it equivalent in 9.7 s; in the run at 0c456bb the proof stopped at its CPU limit
+with the machine loaded, and the mutant was counted as a survivor. No test can catch it, so none was added. The
+bars hold either way (95% against 70%).
