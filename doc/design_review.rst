@@ -16,13 +16,13 @@ below.
 ===  ================================================  ========  ================================================  ======================================
 ID   Failing case                                      Severity  Fix, or the reason for none                       Covered by
 ===  ================================================  ========  ================================================  ======================================
-R1   The partition's Liberty view times its clk_q      high      The multicycles are set by direction. ``ctl_``    Crossing report from flat timing at SS
-     pins against its clk_f pin. One multicycle pair             and ``tc_`` get setup 4 and hold 3 with           and FF, compared pin by pin with the
-     of setup 4 and hold 3 without a direction moves             ``-end``, and ``out_`` gets setup 4 and hold 3    top's slack. Runs ``sync`` and
-     the hold check on ``ctl_`` and ``tc_`` back by              with ``-start``. The top's slack on these pins    ``partition_sync`` (ports cycle-exact
-     three clk_q periods to -8,000 ps, where it                  must agree with flat timing.                      after every sync) and the divider's
-     checks nothing, and fails hold on every ``out_``                                                              RTL assertion.
-     pin by about 5 ns while allowing 11.5 ns of
+R1   The partition's Liberty view times its clk_q      high      The multicycles are set by direction. ``ctl_``    Crossing report of
+     pins against its clk_f pin. One multicycle pair             and ``tc_`` get setup 4 and hold 3 with           ``check-flat-timing`` at SS and FF,
+     of setup 4 and hold 3 without a direction moves             ``-end``, and ``out_`` gets setup 4 and hold 3    with the pin-by-pin comparison against
+     the hold check on ``ctl_`` and ``tc_`` back by              with ``-start``. The top's slack on these pins    the top's slack. Runs ``sync`` and
+     three clk_q periods to -8,000 ps, where it                  must agree with flat timing.                      ``partition_sync`` (ports cycle-exact
+     checks nothing, and fails hold on every ``out_``                                                              after every sync) and the divider's
+     pin by about 5 ns while allowing 11.5 ns of                                                                   RTL assertion.
      setup.
 R2   ``cfg_``, ``dm_`` and ``tc_`` run on clk_q, but   high      The block puts out ``q_phase_north`` beside       Run ``sync`` (``q_phase_north`` and
      the block put out only clk_f. A partner whose               ``cfg_`` and ``q_phase_east`` beside ``dm_``,     ``q_phase_east`` checked every clk_f

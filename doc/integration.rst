@@ -108,13 +108,13 @@ and not queued. The partition starts the burst 3 clk_q cycles after the
 timestamp match. Each channel queues four bursts, and a burst whose start falls
 within three cycles of the previous start on its channel is dropped as late.
 
-The first beat of a burst waits for the filter pipeline. At 5,120 ksym/s with
-32 taps it leaves the partition about 94 clk_q cycles after the partition
-starts the burst. A burst start on a channel whose previous burst has not yet
-sent its last beat cuts that burst short, and the block ends it with a closing
-beat (``dm_eob`` and ``dm_abort``) just before the new burst's first beat. The
-next start on a channel should therefore come after the previous burst's last
-beat.
+The first beat of a burst waits for the filter pipeline. At 5,120 ksym/s it
+leaves the partition about 94 clk_q cycles after the partition starts the burst
+with 32 taps, and about four cycles earlier with the 24 taps of this design. A
+burst start on a channel whose previous burst has not yet sent its last beat
+cuts that burst short, and the block ends it with a closing beat (``dm_eob``
+and ``dm_abort``) just before the new burst's first beat. The next start on a
+channel should therefore come after the previous burst's last beat.
 
 Corrections from the demodulator are taken only after the burst's first beat
 has transferred on ``dm_``, and are added to the resampler at the loop latency

@@ -216,8 +216,8 @@ WRITE of 0x10 to 0x12, last word in cycle t            ``ctl_`` in cycle t + 3
 burst start in cycle T                                 BURST_LENGTH on ``ctl_`` in cycle T + 1, BURST_START in
                                                        cycle T + 2
 COEF_LOAD, last word in cycle t                        with the engine idle and rested, COEF_SHADOW[i] on ``ctl_``
-                                                       in cycle t + 5 + 2i, then COEF_COMMIT (cycle t + 20 for 32
-                                                       taps)
+                                                       in cycle t + 5 + 2i, then COEF_COMMIT one cycle after the
+                                                       last (cycle t + 16 for 24 taps, t + 20 for 32)
 ``tc_`` on the port in cycle u                         partition ``tc_`` in cycle u + 1
 partition ``out_`` in cycle t                          ``dm_`` in cycle t + 3 at the earliest
 packet, last word in cycle t                           first response word in cycle t + 3
@@ -306,7 +306,7 @@ held. The block reset clears every global register but ID.
 =======  ===============  =======  ==================  ================================================================
 Address  Name             Bits     Access              Function
 =======  ===============  =======  ==================  ================================================================
-0x00     ID               [31:0]   RO                  0xDFE00820: [31:16] 0xDFE0, [15:8] 8 channels, [7:0] SHAPING_TAPS
+0x00     ID               [31:0]   RO                  0xDFE00818: [31:16] 0xDFE0, [15:8] 8 channels, [7:0] SHAPING_TAPS (24)
 0x01     CHANNEL_RESET    [7:0]    RW                  bit k holds channel k in reset, 0 after the block reset
 0x02     STATUS           [7:0]    write 1 to clear    overflow per channel, sticky
                           [15:8]   write 1 to clear    late burst per channel, sticky
@@ -370,11 +370,12 @@ The SRAM contents are kept through every reset.
 6.4 Coefficient store and loads
 -------------------------------
 
-Each of the 64 store words holds one symmetric set of 32 taps as 16
-coefficients of 16 bits (signed Q1.15). Slice i of a word is bits [32i+31:32i]
-and holds coefficient 2i in [15:0] and coefficient 2i + 1 in [31:16].
-Coefficient 0 is the outer tap pair and coefficient SHAPING_TAPS / 2 - 1 the
-centre pair. The store contents are kept through every reset.
+Each of the 64 store words holds one symmetric set of up to 32 taps as 16
+coefficients of 16 bits (signed Q1.15), and a set of 24 taps uses slices 0 to
+5. Slice i of a word is bits [32i+31:32i] and holds coefficient 2i in [15:0]
+and coefficient 2i + 1 in [31:16]. Coefficient 0 is the outer tap pair and
+coefficient SHAPING_TAPS / 2 - 1 the centre pair. The store contents are kept
+through every reset.
 
 COEF_WRITE of slices 0 to 6 fills the staging register (224 bits) one slice at
 a time. A COEF_WRITE of slice 7 writes its own data and the staging register to
@@ -385,12 +386,12 @@ One load engine serves every channel. When idle, it takes the lowest channel
 with a pending load that is not held and whose set is not busy. For each i from
 0 to SHAPING_TAPS / 4 - 1 it reads store word set + floor(i / 8) in one cycle
 and writes its slice i mod 8 to COEF_SHADOW[i] on ``ctl_`` in the next, or
-reads again if ``ctl_`` is taken. It then writes COEF_COMMIT. A set of 32 taps
-takes 16 cycles of shadow writes and the commit. A store write to a word of the
-set being loaded restarts the load at slice 0, and a store write has priority
-over an engine read. After each commit the engine rests SHAPING_TAPS / 2 + 2
-cycles before the next load. A load therefore always commits wholly the old or
-wholly the new set.
+reads again if ``ctl_`` is taken. It then writes COEF_COMMIT. A set of 24 taps
+takes 12 cycles of shadow writes and the commit, and a set of 32 taps 16. A
+store write to a word of the set being loaded restarts the load at slice 0, and
+a store write has priority over an engine read. After each commit the engine
+rests SHAPING_TAPS / 2 + 2 cycles before the next load. A load therefore always
+commits wholly the old or wholly the new set.
 
 A set of 48 taps takes store words ``address`` and ``address`` + 1. Busy covers
 one word at a time, so the host writes the two words in order and does not load

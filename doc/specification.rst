@@ -85,9 +85,11 @@ them. About 5,100 cells are inverters behind the flip-flops, because the kit's
 flip-flops that have a scan version have only an inverted output, and 1,750 are
 buffers.
 
-``SHAPING_TAPS`` is 32. In a trial synthesis the shaping FIR takes 5,520 cells
-at 24 taps, 6,132 at 32 and 7,488 at 48, so its length moves the partition's
-size by little against the excess of the first synthesis.
+The first synthesis was run with the planned ``SHAPING_TAPS`` of 32. The length
+was then set to 24, the accepted length that comes nearest 26,000 cells, and at
+24 taps the flat synthesis gives 41,595 cells (5,470 um2), still 60% over the
+plan. The excess is in storage and multipliers that the function needs, and
+both levels stay inside the size limits (1.5 times 52,000 and 28,000 cells).
 
 2.2 Symbol rates
 ----------------
@@ -290,8 +292,8 @@ output, with the centre tap on the first sample of each pair. Its output is
 sat17((y + 16) >> 5).
 
 The shaping FIR is a symmetric root-raised-cosine filter of ``SHAPING_TAPS``
-taps (planned 32, accepted 24 to 48) that keeps every second output. It has
-separate I and Q multiply lanes, 18-bit pair sums, 34-bit products and a 39-bit
+taps (24, accepted 24 to 48) that keeps every second output. It has separate I
+and Q multiply lanes, 18-bit pair sums, 34-bit products and a 39-bit
 accumulator that wraps, and its output is sat17((acc + 2^14) >> 15). It
 finishes an output every SHAPING_TAPS / 2 edges, within the 24-cycle minimum
 interval at every accepted length, and never holds an arrival. The coefficients
@@ -341,8 +343,9 @@ symbol. Samples before the first sample of a burst are not paired into beats,
 no beat follows beat BURST_LENGTH until the next BURST_START, and a
 BURST_LENGTH of 0 gives a burst without beats. The filters are not cleared at a
 burst start, so the first beats carry the filter history of the samples before
-it. At 5,120 ksym/s with 32 taps the first beat leaves about 94 q-cycles after
-BURST_START is captured.
+it. In the model at 5,120 ksym/s with 32 taps the first beat leaves about 94
+q-cycles after BURST_START is captured, and 24 taps shorten the shaping FIR's
+latency by four edges.
 
 2.8 Pipeline and loop latency
 -----------------------------
@@ -502,7 +505,7 @@ single-port and have no write mask.
 Memory                Macro                Count  Size (um)     Content
 ====================  ===================  =====  ============  ==========================================
 context               ``fakeram7_256x32``  8      8.36 x 42.0   one word per modem, one SRAM per channel
-coefficient store     ``fakeram7_64x256``  1      33.25 x 46.8  one symmetric 32-tap set per word
+coefficient store     ``fakeram7_64x256``  1      33.25 x 46.8  one symmetric set of up to 32 taps per word
 ====================  ===================  =====  ============  ==========================================
 
 A burst-start read has priority on a context SRAM, and a configuration access
@@ -708,7 +711,9 @@ flip-flop's inverted output drives the next scan input, and a lockup latch
 (transparent low, clocked by the launching tree) is placed where a chain passes
 from one clock tree to another. The flow records every chain's order, length
 and inversions in ``build/LEVEL/scan_chains.json`` for the scan shift
-simulation.
+simulation. In the current layout the partition's four chains hold 1,435,
+1,424, 1,430 and 1,429 flip-flops, and the top's own four chains 1,611 or 1,612
+each.
 
 7. Crossings
 ============
@@ -865,6 +870,39 @@ large or LVT repeaters (about 390 ps with BUFx4), so it needs the large
 repeaters. The ICG and buffer delays scale alike from SS to FF, so the divided
 clocks track clk_f at both corners.
 
+Before the partition's tree is built, the flow swaps every clock gate for ICGx4
+(LVT) and moves the divider's gates, enable logic and phase register beside the
+partition's ``clk_f`` pin. The tree builder balances each gated branch alone,
+and clk_q, two gates deep, came out about 200 ps later than clk_f. The flow
+therefore adds BUFx12f buffers at the roots of the clk_f and clk_h branches
+until their mean latency is within 30 ps of clk_q's. The partition's tree then
+has the latencies below in ps, from placement parasitics. The spread between
+clk_f and clk_q is 68.6 ps at SS and 80.9 ps at FF.
+
+=====  ==========  =======  ==========  =======  ==========  ==========
+Clock  SS minimum  SS mean  SS maximum  SS skew  FF minimum  FF maximum
+=====  ==========  =======  ==========  =======  ==========  ==========
+clk_f  223.7       230.7    245.0       21.3     130.0       139.4
+clk_h  260.1       264.4    269.9       9.8      189.8       196.6
+clk_q  262.8       280.1    292.3       29.4     193.5       210.9
+=====  ==========  =======  ==========  =======  ==========  ==========
+
+On the routed partition, with one extraction read for both corners, the clock
+tree check gives a skew of 22.5 ps (clk_f), 11.1 ps (clk_h) and 30.9 ps (clk_q)
+at SS, insertion delays of 228.6, 273.2 and 292.3 ps, and a skew at crossing
+registers of 77.1 ps at SS and 49.2 ps at FF. These are previews before the
+sign-off run.
+
+The latency of a register is the mean of the early and late arrival at its
+clock pin, so without the 5% derates, less the time of the clock edge, so a
+divided clock counts from the ``clk_f`` port. Clock gates are part of the tree,
+not sinks, and the SRAMs' clock pins count as clk_q sinks. The skew of a domain
+is its largest latency less its smallest. Within a partition the limit of 80 ps
+applies per domain, and across the block 100 ps applies per domain over all
+partitions together, with the top's clk_q and every partition's clk_q taken as
+one domain. The skew at crossing registers is the difference of capture and
+launch latency over every timed path between two clocks.
+
 10. Power
 =========
 
@@ -961,8 +999,30 @@ times the worst channel's mean clk_q cycles per output sample with ``dm_ready``
 high. Its limit is 2,750. Runs at 24 and 48 taps need another ``SHAPING_TAPS``
 and are in the unit benches of ``tests/unit/back``.
 
-The project's own scripts measure what the sign-off command does not: flat
-timing and the crossing report, skew and insertion delay per domain at each
-level and flat, utilization, SLVT share, channel widths, a scan shift
-simulation through every chain, and a four-state simulation in which no
-control output is unknown after reset.
+The project's own checks measure what the sign-off command does not. They are
+make targets in ``scripts/checks.mk`` and run after the sign-off of both
+levels, as listed below.
+
+=====================  ==========================================================================================
+Target                 Check
+=====================  ==========================================================================================
+``check-flat-timing``  Links both final netlists flat with their parasitics at SS and at FF, times the true
+                       clocks without the multicycles, writes the crossing report (every clock pair with its
+                       worst setup and hold, and each multicycle with its reason) and compares the top's slack on
+                       the partitions' clk_q pins with it.
+``check-clock-tree``   Skew per domain, insertion delay and skew at crossing registers at each level and flat, at
+                       SS and FF.
+``check-scan``         Shifts a random pattern through every chain of the final netlists in Icarus and expects it
+                       back after the chain's length, inverted where the chain inverts.
+``check-fourstate``    Four-state Icarus simulation of the RTL and the synthesized netlist of each level, in
+                       which no control output may be unknown from the release on.
+``check-layout``       SLVT share, partition utilization (54% to 68% after the tree and repairs) and channel
+                       widths on the final layout.
+``test-checks``        Runs each check above on a bad input and expects it to fail.
+=====================  ==========================================================================================
+
+In the comparison of the top's slack with flat timing, setup on ``ctl_`` and
+``tc_`` is 75 ps better at the top by construction, because the partition's
+view checks those pins against clk_f with its 25 ps uncertainty, where flat
+timing uses the 100 ps of the capturing clk_q. Beyond that offset the two may
+differ by 20 ps.

@@ -128,6 +128,7 @@ def main():
         properties.dither_pattern = 0 if colour not in (0x000000, 0xff0000) else 1
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
     view.max_hier()
     view.zoom_fit()
     view.save_image(png_path, 900, 700 if not die else int(900 * (die[3] - die[1]) / max(1.0, die[2] - die[0])) + 20)
