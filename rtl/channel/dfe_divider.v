@@ -42,10 +42,12 @@ module dfe_divider (
 
   // phase checks
   // These registers only feed the assertions. The phase is unknown until the
-  // first sync, so an unknown phase that merely counts on is accepted.
+  // first sync, so an unknown phase that merely counts on is accepted. The
+  // check starts one edge after time zero, so that a random start of the
+  // history registers is never judged.
   reg       sync_previous;
   reg [1:0] phase_previous;
-  reg       checking;
+  reg       checking = 1'b0;
 
   always @(posedge clock) begin
     sync_previous  <= sync;

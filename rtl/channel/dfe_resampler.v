@@ -330,7 +330,12 @@ module dfe_resampler (
 
   wire [7:0] loop_edges = time_now - time_4 + 8'd3;
 
+  // The bound is judged only after a reset has acted, since the time stamps
+  // hold random values before it.
+  reg        armed = 1'b0;
+
   always @(posedge clk_q) begin
+    armed    <= armed | reset_q;
     time_now <= reset_q ? 8'd0 : time_now + 8'd1;
     if (in_valid)
       time_1 <= time_now;
@@ -340,7 +345,7 @@ module dfe_resampler (
       time_3 <= time_2;
     if (valid_3)
       time_4 <= time_3;
-    if (~reset_q & valid_4)
+    if (armed & ~reset_q & valid_4)
       assert (loop_edges <= 8'd7);
   end
 
