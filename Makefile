@@ -11,7 +11,7 @@ OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 YOSYS     := yosys -q
 export FLOW_HOME THREADS
 
-.PHONY: all synth floorplan pdn place abstract ci ci-flow ci-signoff check-floorplan \
+.PHONY: all synth floorplan pdn place cts route final gds abstract signoff ci ci-flow ci-signoff check-floorplan \
         test-check-floorplan early clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -35,6 +35,17 @@ HARD.alabaster_dfe := $(BUILD)/dfe_channel/dfe_channel.lef \
                       $(foreach corner,SS TT FF,$(BUILD)/dfe_channel/dfe_channel_$(corner).lib)
 
 FLOW_LIB := flow/lib/common.tcl
+KLAYOUT  ?= klayout
+
+# Layout views for the GDS
+ASAP7     := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_MACROS.alabaster_dfe := $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram7_64x256.lef $(BUILD)/dfe_channel/dfe_channel.lef
+GDS_BLOCKS.alabaster_dfe := $(BUILD)/dfe_channel/final.gds
+
+# The top repairs after the tree one corner a session (flow/lib/repair.tcl)
+REPAIR_BY_CORNER.alabaster_dfe := 1
 
 # Write the inputs' checksums, and touch the stamp only when they change, so
 # that a stage is redone when the content of an input changes, not its date.
@@ -83,18 +94,73 @@ $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb flow/lib/pdn.tcl flow/$(1)
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/pdn.log flow/lib/pdn.tcl
 
-$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/lib/place.tcl flow/lib/report.tcl \
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl \
         flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
+# Clock tree, then hold repair of the chains in shift mode, then setup and
+# hold repair in functional mode
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/report.tcl \
+        flow/$(1)/clock.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
+	BLOCK=$(1) MODE=shift $(OPENROAD) -log $(BUILD)/$(1)/repair_shift.log flow/lib/repair.tcl
+	$(if $(REPAIR_BY_CORNER.$(1)),\
+	BLOCK=$(1) MODE=func CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/repair_slow.log flow/lib/repair.tcl && \
+	BLOCK=$(1) MODE=func CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/repair.log flow/lib/repair.tcl,\
+	BLOCK=$(1) MODE=func $(OPENROAD) -log $(BUILD)/$(1)/repair.log flow/lib/repair.tcl)
+
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
+        constraints/$(1).func.sdc $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
+
+$(BUILD)/$(1)/detail.inputs: $(BUILD)/$(1)/route.odb flow/lib/detail.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
+	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/detail.log flow/lib/detail.tcl
+
+# Routed-database ECO, a scripted stage that may change nothing
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
+        constraints/$(1).func.sdc $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
+	BLOCK=$(1) ECO_STEP=extract $(OPENROAD) -log $(BUILD)/$(1)/eco_extract.log flow/lib/eco.tcl
+	BLOCK=$(1) ECO_STEP=repair $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/lib/finish.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
+        constraints/$(1).func.sdc $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.inputs
+	BLOCK=$(1) FINISH_FROM=eco $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/lib/finish.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/stream.py $(GDS_BLOCKS.$(1))
+	$(KLAYOUT) -b -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lef_files="$(LEF_FILES) $(LEF_MACROS.$(1))" -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	    -rd block_gds="$(GDS_BLOCKS.$(1))" -rd cell_gds="$(GDS_FILES)" -rd out_file=$$@ \
+	    -r flow/lib/stream.py > $(BUILD)/$(1)/stream.log 2>&1 || { tail $(BUILD)/$(1)/stream.log; exit 1; }
+
 synth-$(1): $(BUILD)/$(1)/synth.odb
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 place-$(1): $(BUILD)/$(1)/place.odb
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+detail-$(1): $(BUILD)/$(1)/detail.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) detail-$(1) eco-$(1) final-$(1) gds-$(1)
 endef
 
 $(foreach block,dfe_channel alabaster_dfe,$(eval $(call block_stages,$(block))))
@@ -103,19 +169,39 @@ synth: synth-dfe_channel synth-alabaster_dfe
 floorplan: floorplan-dfe_channel floorplan-alabaster_dfe
 pdn: pdn-dfe_channel pdn-alabaster_dfe
 place: place-dfe_channel place-alabaster_dfe
+cts: cts-dfe_channel cts-alabaster_dfe
+route: route-dfe_channel route-alabaster_dfe
+final: final-dfe_channel final-alabaster_dfe
+gds: gds-dfe_channel gds-alabaster_dfe
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-$(BUILD)/dfe_channel/abstract.inputs: $(BUILD)/dfe_channel/place.odb flow/lib/abstract.tcl \
+# The top reads views of the routed partition with extracted parasitics.
+# CI's early run of the top reads views of the placed partition, kept apart
+# in early/, so that CI routes nothing.
+EARLY.alabaster_dfe := $(BUILD)/dfe_channel/early/dfe_channel.lef \
+                       $(foreach corner,SS TT FF,$(BUILD)/dfe_channel/early/dfe_channel_$(corner).lib)
+
+$(BUILD)/dfe_channel/abstract.inputs: $(BUILD)/dfe_channel/final.odb $(BUILD)/dfe_channel/final.spef flow/lib/abstract.tcl \
+        constraints/dfe_channel.func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/dfe_channel/early/abstract.inputs: $(BUILD)/dfe_channel/place.odb flow/lib/abstract.tcl \
         constraints/dfe_channel.func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
 # Each corner's timing model is written in a session of its own.
 $(HARD.alabaster_dfe) &: $(BUILD)/dfe_channel/abstract.inputs
 	for corner in SS TT FF; do \
-	    BLOCK=dfe_channel CORNER=$$corner $(OPENROAD) -log $(BUILD)/dfe_channel/abstract_$$corner.log \
-	        flow/lib/abstract.tcl || exit 1; \
+	    BLOCK=dfe_channel CORNER=$$corner VIEW_STAGE=final VIEW_DIR=$(BUILD)/dfe_channel \
+	        $(OPENROAD) -log $(BUILD)/dfe_channel/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+$(EARLY.alabaster_dfe) &: $(BUILD)/dfe_channel/early/abstract.inputs
+	for corner in SS TT FF; do \
+	    BLOCK=dfe_channel CORNER=$$corner VIEW_STAGE=place VIEW_DIR=$(BUILD)/dfe_channel/early \
+	        $(OPENROAD) -log $(BUILD)/dfe_channel/early/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
 abstract: $(HARD.alabaster_dfe)
@@ -141,21 +227,37 @@ test-check-floorplan: $(BUILD)/dfe_channel/place.odb
 SIGNOFF := signoff run -j $(THREADS)
 
 ci-signoff-channel:
-	$(SIGNOFF) signoff/dfe_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-channel
+	$(SIGNOFF) signoff/dfe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-channel
 
 ci-signoff-top:
-	$(SIGNOFF) signoff/alabaster_dfe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top
+	$(SIGNOFF) signoff/alabaster_dfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
 
 early-channel: $(BUILD)/dfe_channel/place.odb
 	$(SIGNOFF) signoff/dfe_channel.toml --early $(BUILD)/dfe_channel/place.odb --out $(BUILD)/signoff/early-channel
 
-early-top: $(BUILD)/alabaster_dfe/synth.v $(HARD.alabaster_dfe)
-	$(SIGNOFF) signoff/alabaster_dfe.toml --early $(BUILD)/alabaster_dfe/synth.v --out $(BUILD)/signoff/early-top
+early-top: $(BUILD)/alabaster_dfe/synth.v $(EARLY.alabaster_dfe)
+	$(SIGNOFF) signoff/alabaster_dfe.toml --early $(BUILD)/alabaster_dfe/synth.v -D views=$(BUILD)/dfe_channel/early \
+	    --out $(BUILD)/signoff/early-top
 
 ci-signoff: ci-signoff-channel ci-signoff-top
 early: early-channel early-top
 
-.PHONY: ci-signoff-channel ci-signoff-top early-channel early-top
+# Full runs on the routed levels. The top's run needs the partition's, whose
+# report its levels check reads.
+signoff-channel: $(BUILD)/dfe_channel/final.gds
+	$(SIGNOFF) signoff/dfe_channel.toml --out $(BUILD)/signoff/dfe_channel
+
+signoff-top: $(BUILD)/alabaster_dfe/final.gds | signoff-channel
+	$(SIGNOFF) signoff/alabaster_dfe.toml --out $(BUILD)/signoff/alabaster_dfe
+
+# The project's own checks come from their own fragment, when it exists.
+-include scripts/checks.mk
+CHECKS ?= $(if $(wildcard scripts/checks.mk),checks)
+
+# make -k signoff, so that a failing level does not hide the other
+signoff: signoff-channel signoff-top $(CHECKS)
+
+.PHONY: ci-signoff-channel ci-signoff-top early-channel early-top signoff-channel signoff-top
 
 # ----------------------------------------------------------------------------
 # CI

@@ -170,6 +170,91 @@ result "scan flops" [expr {$scan_flops > 0 && ![llength $plain] && ![llength $lo
     "$scan_flops scan flops, [llength $plain] plain, [llength $loose] open scan pins"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is walked from its scan_in port through buffers, flops (SI to
+# QN) and lockup latches (D to Q) to its scan_out port. Every scan flop must
+# lie on exactly one chain, and a latch may stand only where the clock net
+# changes.
+proc chain_next {net} {
+    set found {}
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDF* $master] && $pin eq "SI"} {
+                    lappend found [list flop $inst]
+                } elseif {[string match DLL* $master] && $pin eq "D"} {
+                    lappend found [list latch $inst]
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[[$inst getMaster] isBlock]} {
+                    lappend found [list block "[$inst getName]/$pin"]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+set chain_failures {}
+set on_chain [dict create]
+set chain_lengths {}
+set lockups 0
+foreach pair $scan_chains {
+    lassign $pair scan_in scan_out
+    set net [[$chip_block findBTerm $scan_in] getNet]
+    set length 0
+    set ended ""
+    while {1} {
+        set next [chain_next $net]
+        set steps [lsearch -all -inline -regexp $next {^(flop|latch|port) }]
+        if {[llength $steps] != 1} {
+            lappend chain_failures "$scan_in: [llength $steps] successors after $length flops"
+            break
+        }
+        lassign [lindex $steps 0] kind object
+        if {$kind eq "port"} {
+            set ended $object
+            break
+        }
+        if {[dict exists $on_chain [$object getName]]} {
+            lappend chain_failures "$scan_in: [$object getName] reached twice"
+            break
+        }
+        dict set on_chain [$object getName] 1
+        if {$kind eq "latch"} {
+            incr lockups
+            set net [[$object findITerm Q] getNet]
+        } else {
+            incr length
+            set net [[$object findITerm QN] getNet]
+        }
+    }
+    if {$ended ne $scan_out} {
+        lappend chain_failures "$scan_in ends at '$ended', not $scan_out"
+    }
+    lappend chain_lengths $length
+}
+set missed 0
+foreach inst [$chip_block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+        incr missed
+    }
+}
+result "scan chains" [expr {![llength $chain_failures] && !$missed}] \
+    "[llength $scan_chains] chains of [join $chain_lengths {, }] flops, $lockups lockup latches, $missed scan flops off every chain[expr {[llength $chain_failures] ? ", [lrange $chain_failures 0 2]" : ""}]"
+
+# ----------------------------------------------------------------------------
 # Pins by interface
 # ----------------------------------------------------------------------------
 set die [$chip_block getDieArea]

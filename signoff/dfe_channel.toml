@@ -22,6 +22,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops before placement, and the chains are stitched in the layout"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, added with the chains"
+
 # Port budgets of the partition, from the top's side of each interface: the
 # outside takes 40% of the period of the port's clock.
 [[timing.port]]

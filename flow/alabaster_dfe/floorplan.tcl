@@ -128,14 +128,16 @@ foreach layer {M1 M2 M3 M4 M5} {
 # Pins
 # ----------------------------------------------------------------------------
 # West: the samples beside the keep-out's north side, clock and reset beside
-# its south side, and the top's own scan chains over the north row.
+# its south side, and below them the top's own scan chains. The chains stay
+# in the band, because buffers on a wire from a pin beside a partition find
+# no row within reach.
 constrain_pin_group [port_names adc_*]        left [expr {$keepout_high + 1}] [expr {$band_high - 1}]
-constrain_pin_group {clk_f rst_n}             left [expr {$band_low + 1}] [expr {$keepout_low - 1}]
+constrain_pin_group {clk_f rst_n}             left [expr {$keepout_low - 4}] [expr {$keepout_low - 1}]
 set top_chains {scan_en}
 for {set bit 32} {$bit < 36} {incr bit} {
     lappend top_chains scan_in\[$bit\] scan_out\[$bit\]
 }
-constrain_pin_group $top_chains left [expr {$band_high + $partition_height / 2 - 5}] [expr {$band_high + $partition_height / 2 + 5}]
+constrain_pin_group $top_chains left [expr {$band_low + 1}] [expr {$keepout_low - 5}]
 
 # East: corrections, then the demodulator stream and its clock phase
 constrain_pin_group [port_names tc_*]         right [expr {$band_low + 2}] [expr {$band_low + 16}]

@@ -38,12 +38,29 @@ set signal_layers   {M2 M7}
 set clock_layers    {M4 M7}
 
 # ----------------------------------------------------------------------------
+# Scan and clock tree
+# ----------------------------------------------------------------------------
+set scan_chains     {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}}
+set scan_column     10.8
+set scan_walk       rows
+set clock_root_gates {*u_divider.u_gate_quarter.u_gate}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# ----------------------------------------------------------------------------
+# Repair after the tree and routing
+# ----------------------------------------------------------------------------
+set setup_margin    10
+set hold_margin     10
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 set sdc_func        constraints/alabaster_dfe.func.sdc
 set sdc_shift       constraints/alabaster_dfe.shift.sdc
 set main_clocks     {clk_f clk_q}
 
-# rst_n is bounded by set_max_delay, and the partitions' scan outputs come
-# from a constant until their chains are stitched.
-set check_exempt    {rst_n scan_out*}
+# rst_n is bounded by set_max_delay.
+set check_exempt    {rst_n}

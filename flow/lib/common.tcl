@@ -7,6 +7,9 @@ set build    build/$block
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 source flow/$block/setup.tcl
+if {[file exists flow/$block/closure.tcl]} {
+    source flow/$block/closure.tcl
+}
 
 set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -44,6 +47,24 @@ proc read_timing_views {corner} {
     }
     foreach name $hard_blocks {
         read_liberty build/$name/${name}_$corner.lib
+    }
+}
+
+# Slow and fast corners in one session, for repair after the tree. Each
+# library is read once for each corner that it serves.
+proc read_corner_views {} {
+    global macro_libs hard_blocks
+    define_corners slow fast
+    foreach {corner kit_corner} {slow SS fast FF} {
+        foreach lib [lsort [glob build/lib/$kit_corner/*.lib]] {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib $macro_libs {
+            read_liberty -corner $corner $lib
+        }
+        foreach name $hard_blocks {
+            read_liberty -corner $corner build/$name/${name}_$kit_corner.lib
+        }
     }
 }
 

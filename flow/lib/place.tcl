@@ -16,6 +16,57 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven
+
+# ----------------------------------------------------------------------------
+# Divider beside the clock pin
+# ----------------------------------------------------------------------------
+# The divider's gates, their enable logic and the phase register move next
+# to the clk_f pin, so that clk_h and clk_q start one gate from the root of
+# clk_f. Detailed placement legalizes them there.
+set chip_block [ord::get_db_block]
+set clock_pin  [lindex [[$chip_block findBTerm clk_f] getBPins] 0]
+set pin_box    [$clock_pin getBBox]
+set pin_x      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core       [$chip_block getCoreArea]
+set root_x     [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+set root_y     [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 2])}]
+
+set divider_cells {}
+foreach pattern $clock_root_gates {
+    foreach inst [$chip_block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lappend divider_cells $inst
+        set frontier [list [[$inst findITerm ENA] getNet]]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set driver [$iterm getInst]
+                    if {$driver in $divider_cells} continue
+                    lappend divider_cells $driver
+                    if {[string match SDF* [[$driver getMaster] getName]]} continue
+                    foreach input [$driver getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+}
+foreach inst $divider_cells {
+    $inst setLocation $root_x $root_y
+}
+puts "place: [llength $divider_cells] divider cells moved beside the clk_f pin"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/lib/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

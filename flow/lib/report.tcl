@@ -168,3 +168,92 @@ proc check_stage {} {
     }
     puts "FLOW CHECK PASS"
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree figures
+# ----------------------------------------------------------------------------
+# Latency of every register's clock pin from the clk_f port, by clock and
+# corner (the registers and means that the SDC's port budgets use), the
+# spread between clk_f and each divided clock, and each macro's clock pin.
+proc report_clocks {stage} {
+    global build
+    set report [open $build/${stage}_clocks.txt w]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set ranges [dict create]
+    puts $report [format "%-10s %-6s %9s %9s %9s %9s %9s" clock corner registers min_ps mean_ps max_ps skew_ps]
+    dict for {clock pins} $latencies {
+        set by_corner [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend by_corner $corner [sta::time_sta_ui $time]
+            }
+        }
+        dict for {corner times} $by_corner {
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set ranges $clock $corner [list $low $high]
+            puts $report [format "%-10s %-6s %9d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        }
+    }
+    puts $report ""
+    puts $report "spread between clk_f and a divided clock (latest minus earliest register of the pair)"
+    if {[dict exists $ranges clk_f]} {
+        dict for {clock corners} $ranges {
+            if {$clock eq "clk_f"} continue
+            dict for {corner range} $corners {
+                if {![dict exists $ranges clk_f $corner]} continue
+                lassign $range low high
+                lassign [dict get $ranges clk_f $corner] f_low f_high
+                puts $report [format "%-10s %-6s %9.1f" clk_f/$clock $corner [expr {max($high, $f_high) - min($low, $f_low)}]]
+            }
+        }
+    }
+    puts $report ""
+    puts $report "macro clock pins"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name ni {clk clk_f}} continue
+            set pin [sta::find_pin "[$inst getName]/$pin_name"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict for {corner time} $corners {
+                    puts $report [format "%-40s %-6s %-6s %9.1f" [$inst getName]/$pin_name $clock $corner [sta::time_sta_ui $time]]
+                }
+            }
+        }
+    }
+    close $report
+    puts [exec cat $build/${stage}_clocks.txt]
+}
+
+# Worst setup and hold slack of each clock at each corner
+proc report_corners {stage} {
+    global build main_clocks
+    set report [open $build/${stage}_corners.txt w]
+    puts $report [format "%-8s %-6s %10s %10s %10s %10s" clock corner wns_ps tns_ps whs_ps ths_ps]
+    foreach corner_name {slow fast} {
+        foreach clock $main_clocks {
+            set figures {}
+            foreach delay {max min} {
+                set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner_name \
+                    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+                set worst 0.0
+                set total 0.0
+                if {[llength $paths]} {
+                    set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+                    foreach path $paths {
+                        set slack [sta::time_sta_ui [$path slack]]
+                        if {$slack < 0} { set total [expr {$total + $slack}] }
+                    }
+                }
+                lappend figures $worst $total
+            }
+            puts $report [format "%-8s %-6s %10.1f %10.1f %10.1f %10.1f" $clock $corner_name {*}$figures]
+        }
+    }
+    close $report
+    puts [exec cat $build/${stage}_corners.txt]
+}

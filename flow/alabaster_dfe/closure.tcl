@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# closure.tcl  Top clock tree, routing and ECO settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_gate_cell   ICGx4_ASAP7_75t_L
+set clock_delay_cell  BUFx12f_ASAP7_75t_L
+
+# The builder's use of the partitions' internal latency delayed the whole
+# partition and divider branch by 330 ps, so it is switched off. The top's
+# clk_f registers may be delayed toward clk_q (their partitions' clk_f and
+# clk_q registers sit about 50 ps apart), but only on a branch that holds
+# registers alone.
+set clock_tree_flags    {-no_insertion_delay}
+set clock_align_clocks  {clk_f}
+set clock_align_offset  50
+set clock_insertion_cap {clk_f 595}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Lower layers keep room for pin access, the most on M2.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Hold is not repaired again on global-route parasitics at the top: with
+# both corners loaded it chases the divided-clock latency trap, and one
+# pass over 1,310 endpoints had not finished after 7 minutes.
+set route_hold_repair 0
+
+# ----------------------------------------------------------------------------
+# Detailed route and ECO
+# ----------------------------------------------------------------------------
+set detail_iterations 64
+
+# The top's routed database goes to the final stage unrepaired: with both
+# corners in one session its hold figures include the divided-clock latency
+# trap, and a repair here reruns the detailed router over the whole top.
+set eco_repair        0

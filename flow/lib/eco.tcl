@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own (ECO_STEP=extract), and the repair session
+# reads its SPEF into a fresh copy of the routed database.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+read_db $build/detail.odb
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_before.spef
+    exit
+}
+
+read_corner_views
+source $platform/setRC.tcl
+source flow/$block/clock.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+source flow/lib/report.tcl
+report_corners eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired first, since its buffers go on short paths, then setup.
+# Only the changed nets are routed again. With nothing to repair the
+# database passes unchanged.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
+if {($setup_slack < 0 || $hold_slack < 0) && $eco_repair} {
+    global_route -start_incremental
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+    }
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0 -max_passes 5 -skip_buffering
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -output_drc $build/eco_drc.rpt \
+        -droute_end_iter $detail_iterations \
+        -verbose 1
+    check_antennas -report_file $build/eco_antennas.txt
+}
+
+write_stage eco
