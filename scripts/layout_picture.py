@@ -99,8 +99,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         if master.startswith(("SDF", "DFF", "ASYNC", "ICG")):
-            colour = next((value for key, value in UNITS if key + "." in name or key + "/" in name
-                           or key + "\\." in name or name.startswith(key)), OTHER_COLOUR)
+            parts = re.split(r"[./]", name.replace("\\", ""))
+            colour = next((value for key, value in UNITS if any(part.startswith(key) for part in parts)),
+                          OTHER_COLOUR)
         elif width * height > 50.0:
             colour = MACRO_COLOUR
         else:

@@ -14,3 +14,12 @@ reached by that run.
 | place-top (05:16) | work tree before c52caaa | alabaster_dfe | detailed placement | +171.9 / - / +675.8 | 0 | n/r | n/r | n/r | 4,050 top cells, 90,391 macros (71.9%) | [placement](placement.rst) |
 | fourstate (05:13) | 4bdde63 | alabaster_dfe | four-state RTL simulation | n/r | n/r | n/r | n/r | n/r | n/r | [reset_release](reset_release.rst) |
 | mutants-top (05:35, 06:13) | 21ece0c | alabaster_dfe | sign-off mutants | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst) |
+| place (07:05) | c4df15a flow | dfe_channel | placement, chains stitched | +16.1 / +252.1 / +277.9 | 0 | n/r | n/r | n/r | 5,888.6 | [partition_routing](partition_routing.rst) |
+| cts (06:29) | c4df15a flow | dfe_channel | tree and repair | +10.3 / +216.0 / +33.4 | 0 | +9.9 (clk_q, FF) | n/r | n/r | 6,092.5 | [partition_routing](partition_routing.rst) |
+| route (06:34) | c4df15a flow | dfe_channel | global route | +10.3 / +211.3 / +29.9 | 0 | +10.0 | 0 | n/r | 6,096.0 | [partition_routing](partition_routing.rst) |
+| final (07:28) | c4df15a flow | dfe_channel | detailed route, GDS | +33.2 / +233.4 / +39.8 | 0 | +7.2 (clk_q, FF) | 0 | 0 router markers | 6,096.0 (59.1%) | [partition_routing](partition_routing.rst) |
+| sign-off (07:50) | 4bdde63 RTL, c4df15a flow | dfe_channel | full sign-off, FAIL on slack and record | +33.2 | 0 | -5.2 (shift, FF) | 0 | drc pass | 6,056.7 | [partition_routing](partition_routing.rst) |
+| place (07:17) | c4df15a flow | alabaster_dfe | placement, chains stitched | +68.4 / - / +43.1 | 0 | n/r | n/r | n/r | 4,068.4 and 90,391 of macros | [top_routing](top_routing.rst) |
+| cts (07:42) | c4df15a flow | alabaster_dfe | tree, repair one corner a session | -34.9 (clk_f, FF session) | -34.9 | n/r | n/r | n/r | 4,887.2 | [top_routing](top_routing.rst) |
+| route (08:07) | c4df15a flow | alabaster_dfe | global route; detailed route stopped after pass 0 (10,093 markers) | -269.7 / - / +0.3 | -1,177.3 | -151.5 (clk_q, FF) | 0 | n/r | 4,885.7 | [top_routing](top_routing.rst) |
+| sign-off (08:54) | 4bdde63 RTL, c4df15a flow | alabaster_dfe | partial sign-off on a top without detailed wires, stopped before drc | n/r | n/r | n/r | n/r | n/r | n/r | [top_routing](top_routing.rst) |
