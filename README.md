@@ -26,7 +26,7 @@ The design is not signed off. The partition is routed to GDS and its full sign-o
 | insertion delay, clk_h and clk_q | 714 ps | 292.3 ps inside the partition; flat not measured | `check-clock-tree` | c4df15a |
 | loop latency | 7 clk_q cycles | 7, bit-exact against the model | testbench `loop_low`, `loop_high` | 0c456bb |
 | output interval at 5,120 ksym/s (`out_interval_x100`) | 2,750 | 2,746 | testbench `workload`, sign-off bench | 0c456bb |
-| utilization, partition | 58% | 57.1% placed, 59.1% routed | partition flow and sign-off | c4df15a |
+| utilization, partition | 58% | 57.0% placed (clk_f +2.3 ps with ideal clocks, chains stitched), 59.1% routed | `.ci/run` on a clean clone; partition sign-off | c4df15a |
 | channel between partitions | 12 um | 10.368 um | `check-layout` | c4df15a |
 | SLVT cells | 35% | 0.2% partition, 0.2% top | `check-layout` | c4df15a |
 | static IR drop, partition | 1.0% | 0.14% (0.96 mV) | partition sign-off, 07:50 | c4df15a |

@@ -23,3 +23,4 @@ reached by that run.
 | cts (07:42) | c4df15a flow | alabaster_dfe | tree, repair one corner a session | -34.9 (clk_f, FF session) | -34.9 | n/r | n/r | n/r | 4,887.2 | [top_routing](top_routing.rst) |
 | route (08:07) | c4df15a flow | alabaster_dfe | global route; detailed route stopped after pass 0 (10,093 markers) | -269.7 / - / +0.3 | -1,177.3 | -151.5 (clk_q, FF) | 0 | n/r | 4,885.7 | [top_routing](top_routing.rst) |
 | sign-off (08:54) | 4bdde63 RTL, c4df15a flow | alabaster_dfe | partial sign-off on a top without detailed wires, stopped before drc | n/r | n/r | n/r | n/r | n/r | n/r | [top_routing](top_routing.rst) |
+| place-ci2 (09:20) | c4df15a, clean clone (`.ci/run`, exit 0 in 14 min 42 s) | dfe_channel | detailed placement, chains stitched | +2.3 / +233.9 / +276.7 | 0 | n/r | n/r | n/r | 40,470 cells (57.0%) | [placement](placement.rst) |
