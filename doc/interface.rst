@@ -518,7 +518,7 @@ still open stops the open burst at once, without ``out_eob``.
 10.1 Block reset
 ----------------
 
-``rst_n`` low puts the whole block in reset at once. After ``rst_n`` rises, the
+``rst_n`` low puts the whole block in reset. After ``rst_n`` rises, the
 block stays in reset until the first sync (edge S) has reached every divider.
 The partitions' ``in_reset`` registers fall at clk_f edge S + 11. The top and
 every partition are released at q-edge 0 (S + 13), so their clk_q logic holds
@@ -527,6 +527,14 @@ its reset state in cycle 0 and runs from q-edge 1. ``cfg_in_ready`` and
 edge S + 17), so the first packet word can transfer in cycle 1 (at q-edge 2,
 clk_f edge S + 21), and beats that the top captures from the partitions in
 cycle 0 are ignored.
+
+Reset entry is synchronous. ``rst_n`` passes the reset synchronizer and the
+sample spine before it reaches the top's clk_q registers, which take it at a
+clk_q edge, so the clk_q outputs (``dm_``, ``cfg_out_`` and ``cfg_in_ready``)
+keep their state for several clk_f edges after ``rst_n`` falls, and after power-up
+that state is unknown. A sync in that time moves the clk_q edges and can
+lengthen it. The testbench and the reference model take every output as settled
+from clk_f edge 32 of a run that starts with ``rst_n`` low.
 
 The block reset returns every control register of the block to its reset value,
 including the decoder and the global registers, and TIMESTAMP starts again at
