@@ -105,8 +105,8 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/lib/place.tcl flow/lib/sc
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
-# Clock tree, then hold repair of the chains in shift mode, then setup and
-# hold repair in functional mode
+# Clock tree, then setup and hold repair in functional mode, then hold repair
+# in shift mode
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/report.tcl \
         flow/$(1)/clock.tcl $(wildcard flow/$(1)/trunk.tcl) $(CLOCK_REF.$(1)) flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
         constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
@@ -114,11 +114,12 @@ $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/lib/repa
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
-	BLOCK=$(1) MODE=shift $(OPENROAD) -log $(BUILD)/$(1)/repair_shift.log flow/lib/repair.tcl
 	$(if $(REPAIR_BY_CORNER.$(1)),\
 	BLOCK=$(1) MODE=func CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/repair_slow.log flow/lib/repair.tcl && \
 	BLOCK=$(1) MODE=func CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/repair.log flow/lib/repair.tcl,\
 	BLOCK=$(1) MODE=func $(OPENROAD) -log $(BUILD)/$(1)/repair.log flow/lib/repair.tcl)
+	BLOCK=$(1) MODE=shift CORNER=slow $(OPENROAD) -log $(BUILD)/$(1)/repair_shift_slow.log flow/lib/repair.tcl
+	BLOCK=$(1) MODE=shift CORNER=fast $(OPENROAD) -log $(BUILD)/$(1)/repair_shift.log flow/lib/repair.tcl
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
         constraints/$(1).func.sdc $(FLOW_LIB) FORCE

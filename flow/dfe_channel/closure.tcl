@@ -15,10 +15,11 @@ set clock_align_clocks  {clk_f clk_h}
 set clock_align_offset  30
 set clock_insertion_cap {clk_f 260 clk_h 300}
 
-# Shift-mode hold is repaired on placement estimates before the functional
-# repair moves cells, and routing took 15 ps from its slack at FF, so the
-# chains and the quiet functional inputs get a wider margin.
-set shift_hold_margin 25
+# Shift-mode hold is repaired last, on placement estimates. The chains'
+# direct QN-to-SI paths sit at 15 to 25 ps there at FF, and none of them
+# failed sign-off unrepaired, so a small margin covers the ports' paths
+# without a buffer on every link.
+set shift_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -67,6 +67,23 @@ puts "place: [llength $divider_cells] divider cells moved beside the clk_f pin"
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/lib/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Each load gets a tie cell of its own beside it. One tie net across the die
+# breaks the slew limit, and repair_design leaves constant nets alone.
+set tie_pins {}
+foreach inst [$chip_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $master -> level]} {
+        dict set tie_pins $master [expr {$level eq "HI" ? "H" : "L"}]
+    }
+}
+dict for {master pin} $tie_pins {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation 1 $library/$master/$pin
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -12,8 +12,20 @@ source flow/lib/common.tcl
 # corner too, and hold repair chases misses that no single corner has.
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
-set input_stage  [expr {$mode eq "shift" ? "tree" : ($corner eq "fast" ? "cts_slow" : "tree_shift")}]
-set output_stage [expr {$mode eq "shift" ? "tree_shift" : ($corner eq "slow" ? "cts_slow" : "cts")}]
+# Shift mode comes last, one corner a session as well, and repairs only what
+# the functional hold repair leaves on the chains and on the ports.
+set stages {
+    func  ""   {tree cts_func}
+    func  slow {tree cts_slow}
+    func  fast {cts_slow cts_func}
+    shift slow {cts_func cts_shift_slow}
+    shift fast {cts_shift_slow cts}
+}
+foreach {stage_mode stage_corner names} $stages {
+    if {$stage_mode eq $mode && $stage_corner eq $corner} {
+        lassign $names input_stage output_stage
+    }
+}
 
 read_db $build/$input_stage.odb
 if {$corner eq ""} {
@@ -23,6 +35,12 @@ if {$corner eq ""} {
     read_timing_views [dict get {slow SS fast FF} $corner]
 }
 set ::clock_tree_built 1
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
+# the shift-mode case on scan_en the divided registers would be unclocked
+# here and their inputs never repaired. The shift SDC leaves scan_en free
+# in the flow's sessions. Sign-off keeps the case and still clocks them.
+set ::scan_enable_free 1
 read_constraints [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
@@ -40,7 +58,7 @@ if {$mode eq "shift"} {
 } elseif {$corner eq "fast"} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 } else {
-    repair_design
+    repair_design_with_scan_enable
     repair_timing -setup -setup_margin $setup_margin -max_passes 10
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }

@@ -26,7 +26,7 @@ global_route -congestion_report_file $build/route_congestion.rpt -congestion_ite
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design_with_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_design.rpt

@@ -129,20 +129,21 @@ lappend cuts $total
 # ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------
-# The scan output's RTL tie is replaced by a buffer from the last flop.
+# The scan output's RTL tie, or the buffer that synthesis put behind it, is
+# replaced by a buffer from the last flop.
 proc drive_port {port_name source_net name} {
     global chip_block port_buffer
     set port_net [[$chip_block findBTerm $port_name] getNet]
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set tie [$iterm getInst]
+            set driver [$iterm getInst]
             $iterm disconnect
-            if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+            if {[regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
                 set used 0
-                foreach other [$tie getITerms] {
+                foreach other [$driver getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
                 }
-                if {!$used} { odb::dbInst_destroy $tie }
+                if {!$used} { odb::dbInst_destroy $driver }
             }
         }
     }
