@@ -6,57 +6,65 @@ Each channel is one hardened partition (`dfe_channel`, placed eight times), and 
 
 ![Routed channel partition, registers coloured by unit](runs/dfe_channel_routed.png)
 
-The picture shows the routed partition (115.8 x 92.9 um) with its registers coloured by unit: NCO blue, mixer orange, halving stages green, CIC red, prefilter purple, resampler brown, halfband pink, shaping FIR olive, control cyan, output light blue, other cells grey. The `in_` pins are on the south edge at the west, the `out_` pins at the east. The top's global-routed floorplan is in `runs/alabaster_dfe_global_route.png`.
+The picture shows the routed partition (115.8 x 92.9 um) with its registers coloured by unit: NCO blue, mixer orange, halving stages green, CIC red, prefilter purple, resampler brown, halfband pink, shaping FIR olive, control cyan, output light blue, other cells grey. The `in_` pins are on the south edge at the west, the `out_` pins at the east. The routed top of the clean-checkout run of acd65dc is in `runs/alabaster_dfe_routed.png` (partitions and SRAMs dark grey, trunk buffers red, top registers coloured by unit, drawn by `scripts/layout_picture.py`).
 
 ## Targets and results
 
-The design is not signed off. `make signoff` has run from a clean checkout (f652e56, from 09:53 UTC on 2026-12-20, recorded in `runs/release_signoff.rst`). The partition came out SIGNOFF OPEN: every check passes but shift-mode hold at FF (-2.4 ps on 3 endpoints) and the record row, which a second run then wrote (`runs/signoff.csv`). The top came out SIGNOFF FAIL: it still had the stock tree of the first pass and misses setup, hold, signal and clock slew. Its routing, DRC, LVS, IR drop and power checks failed only on pending rows of the first pass under which nothing failed any more, and those rows are removed. A placed clk_f trunk with the top's tree aligned to the partitions' registers (7e5235a, `runs/top_clock_trunk.rst`) meets setup at global route, but has not been detailed-routed or signed off yet. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `make signoff` ran from a clean checkout of acd65dc (from 16:01 UTC on 2026-12-20, recorded in `runs/release_trunk.rst`), the first full rebuild with the top's placed clk_f trunk. The partition came out SIGNOFF OPEN on one miss, shift-mode hold at FF (-2.4 ps on 3 endpoints). Its fix, the flow's shift-mode repair with the clock gates passing scan_clk (bd59e45, `runs/shift_mode_repair.rst`), came after the run started. A 6-thread run of the partition with it passed every sign-off check but the record row, whose power it lowers, and the stale pending row of the miss, which is now removed. The top's sign-off had passed 21 checks and failed or left open four by the time of writing (slack, electrical, clocks and gatesim), with drc, levels and record still to report: setup is met everywhere, and the misses are hold on scan-chain links and shift-mode inputs, slew on a die-wide tie net and on scan_en, and clock slew on 45 pins. The fixes for the slew and shift-mode misses are in bd59e45 and the gatesim fix in c3ebe73, after the run's commit. Every miss stands in `signoff/pending` with its figure.
 
-RTL freeze is declared at a1b8155: no RTL file has changed since, and none of the diagnosed misses below calls for an RTL change. The merged `q_phase_north` and `q_phase_east` registers were a synthesis matter and are kept apart by the flow since 7e5235a. One netlist simulation of the top from random starts (test `sync`) fails and is not diagnosed yet; an RTL change that it may call for would come as an ECO patch.
+RTL freeze is declared at a1b8155: no RTL file has changed since, and none of the diagnosed misses calls for an RTL change. The one failing netlist simulation of the first pass (test `sync` from random starts) was a testbench fault. Its clk_q check took a power-up beat before the block reset had reached the arbiter's output registers, and c3ebe73 judges no output before the reset has settled, as its other checks already did.
 
-The figures of the clean-checkout run (f652e56, 8 threads) are listed below, the partition's from its sign-off run and the top's from the flow's own extraction.
+The figures of the clean-checkout run of acd65dc (8 threads) are listed below, the partition's from its sign-off and the top's from its sign-off where it had reported, else from the flow's own extraction.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| setup slack at SS | at least 0 | +31.2 ps | -206.3 ps (clk_f, `scan_out[34]` from a clk_q register) | partition sign-off; top `final_corners` |
-| hold slack at FF, functional mode | at least 0 | +7.6 ps | -157.1 ps (both corners in one session, not judged) | same |
-| hold slack at FF, shift mode | at least 0 | -2.4 ps, 3 endpoints (miss) | not timed | partition sign-off |
-| clock skew per domain | 80 ps partition, 100 ps block | 83.7 ps over all clocks together, per domain below | clk_q 202.9 ps, clk_f 77.0 ps (miss) | sign-off `clock_skew_ns`; top `final_clocks` |
-| partition `clk_f` pins | equal latency | | 258.7 to 336.9 ps | top `final_clocks` |
-| insertion delay, clk_f and divided clocks | 595 and 714 ps | 213.9 and 280.8 ps mean inside | top clk_q up to 633.5 ps | sign-off `clock_arrival_*`; top `final_clocks` |
-| utilization | 58% partition | 59.7% | 72.6% of the core with macros | sign-off; top `route_report` |
-| router violations, DRC | 0, no error | 0, pass (22,182 stock markers) | 0 after 7 passes, drc pass (151,273 stock markers) | sign-off |
-| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.855 mV) | 1.18% VDD, 1.37% VSS, with each partition's own power | sign-off |
-| power at 5,120 ksym/s | | 10.62 mW | 108.85 mW with the eight partitions | sign-off |
-| cells | 26,000 and 14,000 planned | 41,371 synthesized | 19,676 placed, partitions and SRAMs as macros | sign-off; top `place_report` |
-| coverage, lines and branches | 90% | 99.6% and 96.1% | 99.7% and 96.9% (21ece0c) | sign-off |
-| mutants caught, all and control | 85% and 70% | 100% and 95% | 100% and 100% (0c456bb) | sign-off |
+| setup slack at SS | at least 0 | +31.2 ps | +29.6 ps clk_f, +58.2 ps clk_q; output setup passes | partition sign-off; top `final_corners`, sign-off slack |
+| hold slack, functional mode | at least 0 | +7.6 ps at FF | -20.2 ps at FF on 867 endpoints, -11.3 ps at SS (miss) | sign-off |
+| hold slack, shift mode | at least 0 | -2.4 ps at FF, 3 endpoints (miss) | -40.7 ps at SS, -21.3 ps at FF (miss) | sign-off |
+| signal slew | 0.32 ns | pass | 33 pins over at SS, worst 0.884 ns (miss) | sign-off electrical |
+| clock slew at TT | 60 ps | 27.2 ps | 114.5 ps on 45 of 6,450 pins (miss) | sign-off clocks |
+| clock skew per domain | 80 ps partition, 100 ps block | 83.7 ps over all clocks together, per domain below | clk_q 69.4 ps, clk_f 46.5 ps at SS | sign-off `clock_skew_ns`; top `final_clocks` |
+| partition `clk_f` pins | equal latency, 300 ps planned | | 272.5 to 278.2 ps at SS | top `final_clocks` |
+| insertion delay, clk_f and divided clocks | 595 and 714 ps | 213.9 and 280.8 ps mean inside | top clk_f up to 449.9 ps, clk_q up to 529.5 ps | sign-off `clock_arrival_*`; top `final_clocks` |
+| utilization | 58% partition | 59.7% | 72.6% of the core with macros at global route | sign-off; top `route_report` |
+| router violations, DRC | 0, no error | 0, pass (22,182 stock markers) | 0 after 7 passes; drc still running at the time of writing | sign-off; top `detail.log` |
+| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.855 mV) | pass, 9.28 mV on VDD and 9.58 mV on VSS (1.33% and 1.37% of 0.7 V) | sign-off |
+| power at 5,120 ksym/s | | 10.62 mW | power check passes, with each partition at 10.62 mW | sign-off |
+| LVS, equivalence, crossings | pass | pass | pass | sign-off |
+| netlist simulation | every test | pass | 19 of 20 (test sync from random starts, testbench fault fixed in c3ebe73) | sign-off gatesim |
+| coverage, lines and branches | 90% | 99.6% and 96.1% | pass | sign-off |
+| mutants caught, all and control | 85% and 70% | 100% and 95% | pass | sign-off |
 | loop latency | 7 clk_q cycles | 7, bit-exact | | testbench `loop_low`, `loop_high` (0c456bb) |
 | output interval at 5,120 ksym/s | 2,750 | | 2,746 | testbench `workload` (0c456bb) |
 
-The project's own checks (`make checks`) ran on the outputs of the same run and gave the results below.
+The partition with bd59e45 (6 threads) and the top with bd59e45 at global route (4 threads, on the partition views of the run above) gave the figures below.
+
+| Target | Limit | Partition, signed off | Top, global route |
+|---|---|---|---|
+| setup slack at SS | at least 0 | +36.8 ps | +11.6 ps clk_f, +19.8 ps clk_q |
+| hold slack at FF, functional and shift mode | at least 0 | +8.5 ps in both | not judged (both corners loaded) |
+| shift-mode hold buffers | | 30, against 999 | 73, against 333 |
+| signal slew over the limit at SS | 0 pins | 0 | 0 pins (routed estimates), against 6 |
+| utilization | 58% partition | 59.1% | 72.6% |
+| power at 5,120 ksym/s | | 10.33 mW | |
+
+The project's own checks (`make checks`) ran on the outputs of the same run, started by hand beside the top's sign-off, and gave the results below.
 
 | Check | Limit | Result |
 |---|---|---|
-| flat timing, SS and FF | at least 0 | setup -338.1 / +49.7 ps, hold -29.9 / -36.2 ps (fail) |
+| flat timing, SS and FF | at least 0 | setup -23.9 / +185.8 ps, hold -11.3 / -26.5 ps (fail; every setup miss is a scan_in path in functional mode) |
 | crossing report | every pair with a reason | 76 clock pairs in `runs/crossing_report.rst`; fails with the flat timing |
-| top slack on partition clk_q pins against flat (review finding R1) | 20 ps | 1,066 of 3,904 pin checks over, up to 247.3 ps (fail) |
+| top slack on partition clk_q pins against flat (review finding R1) | 20 ps | 856 of 3,904 pin checks over, up to 233.4 ps (fail) |
 | clock skew per domain, partition (SS / FF) | 80 ps | clk_f 19.3 / 7.7, clk_h 7.8 / 7.1, clk_q 29.3 / 24.1 ps |
-| clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 330.8 / 229.8 ps (fail), clk_h 97.4 / 82.7 ps, clk_q 202.9 / 149.4 ps (fail) |
-| skew at crossing registers, flat (SS) | 100 ps | 284.7 ps (fail) |
-| insertion delay from the port, flat (SS) | 595 and 714 ps | clk_f 583.1 ps, clk_h 602.0 ps, clk_q 676.4 ps |
+| clock skew per domain, top (SS / FF) | 100 ps | clk_f 46.5 / 43.0, clk_q 73.8 / 62.9 ps |
+| clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 109.5 / 93.5 ps (fail at SS), clk_h 14.4 / 14.4 ps, clk_q 73.8 / 69.8 ps |
+| skew at crossing registers, top and flat (SS / FF) | 100 ps | 125.7 / 90.0 ps (fail at SS) |
+| insertion delay from the port, flat (SS) | 595 and 714 ps | clk_f 512.9 ps, clk_h 531.8 ps, clk_q 568.9 ps |
+| scan shift through every chain | every chain | partition: 4 chains, 5,718 flops; top: 36 chains, 52,191 flops |
+| four-state simulation after reset | no unknown control output | pass at both levels, on RTL and on the synthesized netlists |
+| SLVT share, utilization, channels | 35%, 54 to 68%, 12 um | 0.1% and 59.7% (partition), 0.1% and 10.368 um channels (top) |
 
-The top with the trunk (working tree of 7e5235a on the partition views of the run above, 6 threads) gave the figures below before routing.
-
-| Target | Limit | Measured | Stage |
-|---|---|---|---|
-| setup slack at SS (clk_f / clk_q) | at least 0 | +11.8 / +17.3 ps | global route |
-| partition `clk_f` pins | equal latency, 300 ps planned | 308.0 to 309.5 ps | tree, placement parasitics |
-| top clk_q and clk_f skew at SS | 100 ps | 59.9 and 46.8 ps | tree |
-| clk_f to clk_q spread at the top, SS and FF | 100 ps | 107.0 and 154.8 ps (miss) | tree |
-| hold buffers at SS and FF | | 0 and 5,381 (2,720 and 5,139 before) | repair |
-
-The die is 502.848 x 264.400 um (132,953 um2) and the partition 115.776 x 92.880 um (10,753 um2), with 10.368 um channels between partitions. The SLVT share was 0.2% at both levels in the first pass; the trunk adds nine SLVT buffers.
+The die is 502.848 x 264.400 um (132,953 um2) and the partition 115.776 x 92.880 um (10,753 um2), with 10.368 um channels between partitions.
 
 ## Tools
 

@@ -29,3 +29,8 @@ reached by that run.
 | trunk tries (11:47 to 12:52) | working tree of 7e5235a, partition views of f652e56 | alabaster_dfe | tree, three tries | see record | n/r | n/r | n/r | n/r | n/r | [top_clock_trunk](top_clock_trunk.rst) |
 | trunk route (13:10) | working tree of 7e5235a | alabaster_dfe | global route; detailed route stopped to leave the machine to the release run | +11.8 / - / +17.3 | 0 | -137.2 (clk_q, FF, both corners loaded) | 0 | n/r | 4,938.0 | [top_clock_trunk](top_clock_trunk.rst) |
 | shift ECO (12:45 to 13:47) | 7e5235a `eco.tcl` on the routed partition of f652e56, 4 threads | dfe_channel | routed ECO and final; sign-off slack still -2.3 ps, step withdrawn in 19921b8 | +8.7 / +218.9 / +41.5 | 0 | -2.3 (shift, FF) | 0 | 0 router violations | n/r | [release_signoff](release_signoff.rst) |
+| release, partition (16:01 to 17:57) | acd65dc, clean clone, `make -k -j2 signoff` | dfe_channel | full flow and sign-off, SIGNOFF OPEN (slack) | +31.2 / +217.7 / +42.3 | 0 | -2.4 (shift, FF); +7.6 (func, FF) | 0 | 0 router violations, drc pass | 6,117.5 (59.7%) | [release_trunk](release_trunk.rst) |
+| shift repair tries (16:27 to 17:25) | working tree of bd59e45 | dfe_channel | tree and repair, four tries | see record | 0 | see record | n/r | n/r | n/r | [shift_mode_repair](shift_mode_repair.rst) |
+| shift repair, partition (17:25 to 19:51) | bd59e45, 6 threads | dfe_channel | full flow and sign-off: slack fails only on the stale pending row, record on power | +36.8 / +218.1 / +42.5 | 0 | +8.5 (func and shift, FF) | 0 | 0 router violations, drc pass | 6,050.9 (59.1%) | [shift_mode_repair](shift_mode_repair.rst) |
+| shift repair, top (17:47 to 18:35) | bd59e45, partition views of acd65dc, 4 threads | alabaster_dfe | global route; detailed route stopped to leave the machine to the release run | +11.6 / - / +19.8 | 0 | n/r | 0 | n/r | 28,511 cells | [shift_mode_repair](shift_mode_repair.rst) |
+| release, top (17:41 to the end of the session) | acd65dc, clean clone | alabaster_dfe | detailed route, final, sign-off with drc still running at the time of writing | +29.6 / - / +58.2 | 0 | -20.2 (func, FF); -40.7 (shift, SS) | 0 | 0 router violations after 7 passes | 72.6% at global route | [release_trunk](release_trunk.rst) |
