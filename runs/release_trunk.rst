@@ -127,7 +127,7 @@ and from all ones, on both the synthesized and the final netlist, where the run'
 =================
 
 The checks were started by hand at 20:52 in the same clone, on the sign-off outputs that both levels had written by
-then, so that their results came in before the session ended. The run's own checks step follows the top's sign-off
+then, so that their results came in before this record was written. The run's own checks step follows the top's sign-off
 on the same inputs.
 
 Their results are listed below. The four-state check started at 19:17, on the synthesized netlists.
