@@ -27,7 +27,7 @@ top global route            18:13          clk_f +11.8, clk_q +17.3 ps at SS, no
 top detailed route          20:42          0 violations after 7 passes (10,717, 1,701, 1,094, 49, 11, 11, 0)
 top ECO                     20:44          setup +29.6, hold -108.0 ps (both corners loaded), no repair
 top final and GDS           20:48          clk_f +29.6, clk_q +58.2 ps at SS (flow's extraction)
-top sign-off                running        from 20:49; drc had not reported when this record was written
+top sign-off                21:48          SIGNOFF FAIL: slack failed; gatesim, clocks, electrical, levels, record open
 ==========================  =============  ==================================================================
 
 The partition's figures equal those of the run of f652e56 to the last digit, since none of its inputs changed, and
@@ -109,9 +109,23 @@ The top's sign-off results at the time of writing are listed below. Each failure
    PASS  ir           2 of 2 items passed, 1296 s
    PASS  routing      6 of 6 items passed, 1352 s
 
-drc, levels and record had not reported when this record was written. Levels will stay open on the partition's
-OPEN verdict, and record on the top's missing row. The static IR drop was 9.28 mV on VDD and 9.58 mV on VSS (1.33%
-and 1.37% of 0.7 V, against the top's 2.0%).
+The rest of the top's sign-off reported after the lines above were first written:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3531 s
+   OPEN  levels       0 of 1 items passed
+           fail dfe_channel: build/signoff/dfe_channel/report.json says OPEN
+   PASS  goals        1 of 1 items passed
+   OPEN  record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for alabaster_dfe
+   SIGNOFF FAIL alabaster_dfe (not signed off): 23 passed; failed: slack; open: gatesim, clocks, electrical,
+   levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The verdicts of this run are SIGNOFF OPEN for ``dfe_channel`` and SIGNOFF FAIL for ``alabaster_dfe``. The deck of
+the drc check ran on 276 of the die's 1,377 windows. The static IR drop was 9.28 mV on VDD and 9.58 mV on VSS (1.33%
+and 1.37% of 0.7 V, against the top's 2.0%). As built, the partition is 115.776 x 92.880 um (10,753.3 um2) and the
+die 502.848 x 264.400 um (132,953.0 um2).
 
 Against the run of f652e56, output setup (-207.4 ps) and the q_phase output hold (-65.8 ps) now pass, and their
 pending rows are removed. Functional hold at FF is -20.2 ps on scan-chain links (-55.4 ps before), and the clock slew
@@ -127,8 +141,9 @@ and from all ones, on both the synthesized and the final netlist, where the run'
 =================
 
 The checks were started by hand at 20:52 in the same clone, on the sign-off outputs that both levels had written by
-then, so that their results came in before this record was written. The run's own checks step follows the top's sign-off
-on the same inputs.
+then. The run's own checks step, which follows the top's sign-off on the same inputs, had reported only the flat
+timing at SS (the same FAIL, -23.9 and -11.3 ps) when the run was stopped at 21:52, so it printed no closing
+verdict lines; the results below are those of the hand-started checks.
 
 Their results are listed below. The four-state check started at 19:17, on the synthesized netlists.
 
@@ -157,7 +172,6 @@ read -338.1 ps of setup, 330.8 ps of flat clk_f skew and 284.7 ps at crossing re
 5. Still open
 =============
 
-* The top's sign-off verdict of this run, which came after the record was written.
 * Functional hold at the top on scan-chain links (-20.2 ps at FF), which needs a routed hold ECO one corner a
   session.
 * The top with bd59e45 routed and signed off, for its slew and shift-mode fixes.

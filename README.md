@@ -10,7 +10,7 @@ The picture shows the routed partition (115.8 x 92.9 um) with its registers colo
 
 ## Targets and results
 
-The design is not signed off. `make signoff` ran from a clean checkout of acd65dc (from 16:01 UTC on 2026-12-20, recorded in `runs/release_trunk.rst`), the first full rebuild with the top's placed clk_f trunk. The partition came out SIGNOFF OPEN on one miss, shift-mode hold at FF (-2.4 ps on 3 endpoints). Its fix, the flow's shift-mode repair with the clock gates passing scan_clk (bd59e45, `runs/shift_mode_repair.rst`), came after the run started. A 6-thread run of the partition with it passed every sign-off check but the record row, whose power it lowers, and the stale pending row of the miss, which is now removed. The top's sign-off had passed 21 checks and failed or left open four by the time of writing (slack, electrical, clocks and gatesim), with drc, levels and record still to report: setup is met everywhere, and the misses are hold on scan-chain links and shift-mode inputs, slew on a die-wide tie net and on scan_en, and clock slew on 45 pins. The fixes for the slew and shift-mode misses are in bd59e45 and the gatesim fix in c3ebe73, after the run's commit. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `make signoff` ran from a clean checkout of acd65dc (from 16:01 UTC on 2026-12-20, recorded in `runs/release_trunk.rst`), the first full rebuild with the top's placed clk_f trunk. The partition came out SIGNOFF OPEN on one miss, shift-mode hold at FF (-2.4 ps on 3 endpoints). Its fix, the flow's shift-mode repair with the clock gates passing scan_clk (bd59e45, `runs/shift_mode_repair.rst`), came after the run started. A 6-thread run of the partition with it passed every sign-off check but the record row, whose power it lowers, and the stale pending row of the miss, which is now removed. The top came out SIGNOFF FAIL: 23 checks passed (drc among them), slack failed, and gatesim, clocks, electrical, levels and record stayed open. Setup is met everywhere, and the misses are hold on scan-chain links and shift-mode inputs, slew on a die-wide tie net and on scan_en, and clock slew on 45 pins. The fixes for the slew and shift-mode misses are in bd59e45 and the gatesim fix in c3ebe73, after the run's commit. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at a1b8155: no RTL file has changed since, and none of the diagnosed misses calls for an RTL change. The one failing netlist simulation of the first pass (test `sync` from random starts) was a testbench fault. Its clk_q check took a power-up beat before the block reset had reached the arbiter's output registers, and c3ebe73 judges no output before the reset has settled, as its other checks already did.
 
@@ -27,7 +27,7 @@ The figures of the clean-checkout run of acd65dc (8 threads) are listed below, t
 | partition `clk_f` pins | equal latency, 300 ps planned | | 272.5 to 278.2 ps at SS | top `final_clocks` |
 | insertion delay, clk_f and divided clocks | 595 and 714 ps | 213.9 and 280.8 ps mean inside | top clk_f up to 449.9 ps, clk_q up to 529.5 ps | sign-off `clock_arrival_*`; top `final_clocks` |
 | utilization | 58% partition | 59.7% | 72.6% of the core with macros at global route | sign-off; top `route_report` |
-| router violations, DRC | 0, no error | 0, pass (22,182 stock markers) | 0 after 7 passes; drc still running at the time of writing | sign-off; top `detail.log` |
+| router violations, DRC | 0, no error | 0, pass (22,182 stock markers) | 0 after 7 passes; drc pass (276 of 1,377 windows) | sign-off; top `detail.log` |
 | static IR drop | 1.0% partition, 2.0% top | 0.122% (0.855 mV) | pass, 9.28 mV on VDD and 9.58 mV on VSS (1.33% and 1.37% of 0.7 V) | sign-off |
 | power at 5,120 ksym/s | | 10.62 mW | power check passes, with each partition at 10.62 mW | sign-off |
 | LVS, equivalence, crossings | pass | pass | pass | sign-off |
