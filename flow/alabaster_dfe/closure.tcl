@@ -20,6 +20,11 @@ set clock_sram_buffer   BUFx6f_ASAP7_75t_L
 set trunk_align_offset  20
 set gate_tolerance      24
 set clock_insertion_cap {clk_f 595 clk_q 714}
+# Sign-off holds every clock pin to 60 ps at TT, which is about 76 ps at SS.
+# Leaves are repaired to 68 ps at SS on placement estimates, which read
+# 20 to 35% over the routed figures on this tree.
+set clock_slew_target  68
+set clock_slew_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_partition_report build/dfe_channel/final_clocks.txt
 set clock_partition_view   build/dfe_channel/dfe_channel_SS.lib
 

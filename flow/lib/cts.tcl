@@ -44,6 +44,176 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -dont_use_dummy_load \
     {*}$clock_tree_flags
+
+# ----------------------------------------------------------------------------
+# Clock slew at the sinks
+# ----------------------------------------------------------------------------
+# The builder sizes each leaf for its load alone, so a leaf whose registers
+# lie far apart, or a long wire to a lone register, can leave a clock pin
+# with a slow edge. With $clock_slew_target set (ps at the slow corner, on
+# placement estimates), each net with a clock pin over it gets the next
+# larger buffer of $clock_slew_buffers as its driver, or, where the driver
+# is already the largest or is not a buffer of that list, its loads are
+# split in two by position and the far half goes to a copy of the driver
+# halfway to them, fed from the driver's own input. No stage is added, so the
+# leaves keep their place in the balanced tree. A lone load, or loads of a
+# clock gate, get a buffer halfway to them instead, which cuts a long wire. This comes before the top's
+# alignment, which then sees the final tree.
+proc clock_sink_slews {} {
+    set slews {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} {
+            lappend slews [list $pin $slew]
+        }
+    }
+    return $slews
+}
+
+# Halfway from a driver to the centre of the loads that a new cell takes, so
+# that a far group's wire is cut in two
+proc clock_slew_midpoint {driver x y} {
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [list [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]]
+}
+
+proc repair_clock_slew {} {
+    global clock_slew_target clock_slew_buffers
+    set_propagated_clock [all_clocks]
+    set largest [lindex $clock_slew_buffers end]
+    set index 0
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set nets [dict create]
+        set worst 0.0
+        foreach entry [clock_sink_slews] {
+            lassign $entry pin slew
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $clock_slew_target} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+        puts [format "clock slew: round %d, worst %.1f ps at the slow corner, %d nets over %.1f ps" \
+            $round $worst [dict size $nets] $clock_slew_target]
+        if {[dict size $nets] == 0} {
+            return
+        }
+        foreach name [dict keys $nets] {
+            set net [get_nets $name]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+            if {[llength $driver] != 1 || [llength $loads] == 0} {
+                error "clock slew: net $name has [llength $driver] drivers and [llength $loads] loads"
+            }
+            set driver_cell [get_cells -of_objects $driver]
+            set master [get_property $driver_cell ref_name]
+            set position [lsearch -exact $clock_slew_buffers $master]
+            if {$position >= 0 && $master ne $largest} {
+                set bigger [lindex $clock_slew_buffers [expr {$position + 1}]]
+                replace_cell $driver_cell $bigger
+                puts "clock slew: [get_full_name $driver_cell] $master to $bigger"
+                estimate_parasitics -placement
+                continue
+            }
+            # Loads by position along the net's longer side, in two halves,
+            # the second half on a copy of the driver beside it, which keeps
+            # the number of stages from the root
+            set inst [sta::sta_to_db_inst $driver_cell]
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            set placed {}
+            set xs {}
+            set ys {}
+            foreach load $loads {
+                lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+                if {!$found} {
+                    set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+                lappend placed [list $load $x $y]
+                lappend xs $x
+                lappend ys $y
+            }
+            # A lone load, or a driver that is not a buffer (a clock gate),
+            # gets a buffer of its own in front of the far loads instead
+            if {[llength $placed] < 2 || [llength $inputs] != 1} {
+                set placed [lsort -integer -index 1 $placed]
+                set far [lrange $placed [expr {[llength $placed] / 2}] end]
+                set sx 0
+                set sy 0
+                set pins {}
+                foreach entry $far {
+                    lassign $entry load x y
+                    lappend pins $load
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                set n [llength $far]
+                lassign [clock_slew_midpoint $inst [expr {$sx / $n}] [expr {$sy / $n}]] mx my
+                incr index
+                insert_buffer -buffer_cell $largest -load_pins $pins -buffer_name clock_slew_$index \
+                    -location [list [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
+                puts "clock slew: clock_slew_$index, a buffer, in front of $n of the [llength $loads] loads of $name (driver $master)"
+                estimate_parasitics -placement
+                continue
+            }
+            set input_pin [lindex $inputs 0]
+            set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set axis [expr {$span_x >= $span_y ? 1 : 2}]
+            set placed [lsort -integer -index $axis $placed]
+            set half [expr {[llength $placed] / 2}]
+            set moved [lrange $placed $half end]
+            set chip_block [ord::get_db_block]
+            incr index
+            set copy [odb::dbInst_create $chip_block [$inst getMaster] clock_slew_$index]
+            set copy_net [odb::dbNet_create $chip_block clock_slew_net_$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm [[$input_pin getMTerm] getName]] connect [$input_pin getNet]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+                }
+            }
+            set sx 0
+            set sy 0
+            foreach entry $moved {
+                lassign $entry load x y
+                set iterm [sta::sta_to_db_pin $load]
+                $iterm disconnect
+                $iterm connect $copy_net
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set n [llength $moved]
+            $copy setLocation {*}[clock_slew_midpoint $inst [expr {$sx / $n}] [expr {$sy / $n}]]
+            $copy setPlacementStatus PLACED
+            puts "clock slew: clock_slew_$index, a copy of [$inst getName] ($master), takes $n of the [llength $loads] loads of $name"
+            estimate_parasitics -placement
+        }
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    set over 0
+    foreach entry [clock_sink_slews] {
+        set worst [expr {max($worst, [lindex $entry 1])}]
+        if {[lindex $entry 1] > $clock_slew_target} {
+            incr over
+        }
+    }
+    puts [format "clock slew: after six rounds, worst %.1f ps, %d pins over" $worst $over]
+}
+
+if {[info exists clock_slew_target]} {
+    repair_clock_slew
+}
 if {[info procs after_tree] ne ""} {
     after_tree
 }

@@ -1,7 +1,7 @@
 # Runs
 
 Each row is one run of the flow or of the sign-off command that decided something. The record named in the
-last column gives the tool's lines, the diagnosis and the fix. Times are UTC on 2026-12-20. Slack is at SS
+last column gives the tool's lines, the diagnosis and the fix. Times are UTC on 2026-12-20, or on 2026-12-21 where the row says so. Slack is at SS
 (0.63 V, 100 C) with ideal clocks unless the stage is after the clock tree; "n/r" means the stage was not
 reached by that run.
 
@@ -33,4 +33,4 @@ reached by that run.
 | shift repair tries (16:27 to 17:25) | working tree of bd59e45 | dfe_channel | tree and repair, four tries | see record | 0 | see record | n/r | n/r | n/r | [shift_mode_repair](shift_mode_repair.rst) |
 | shift repair, partition (17:25 to 19:51) | bd59e45, 6 threads | dfe_channel | full flow and sign-off: slack fails only on the stale pending row, record on power | +36.8 / +218.1 / +42.5 | 0 | +8.5 (func and shift, FF) | 0 | 0 router violations, drc pass | 6,050.9 (59.1%) | [shift_mode_repair](shift_mode_repair.rst) |
 | shift repair, top (17:47 to 18:35) | bd59e45, partition views of acd65dc, 4 threads | alabaster_dfe | global route; detailed route stopped to leave the machine to the release run | +11.6 / - / +19.8 | 0 | n/r | 0 | n/r | 28,511 cells | [shift_mode_repair](shift_mode_repair.rst) |
-| release, top (from 17:41) | acd65dc, clean clone | alabaster_dfe | detailed route, final, sign-off with drc still running at the time of writing | +29.6 / - / +58.2 | 0 | -20.2 (func, FF); -40.7 (shift, SS) | 0 | 0 router violations after 7 passes | 72.6% at global route | [release_trunk](release_trunk.rst) |
+| release, top (17:41 to 21:48) | acd65dc, clean clone | alabaster_dfe | detailed route, final, sign-off FAIL (slack; gatesim, clocks, electrical, levels and record open; drc pass) | +29.6 / - / +58.2 | 0 | -20.2 (func, FF); -40.7 (shift, SS) | 0 | 0 router violations after 7 passes | 72.6% at global route | [release_trunk](release_trunk.rst) |
