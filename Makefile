@@ -51,6 +51,11 @@ CLOCK_REF.alabaster_dfe := $(BUILD)/dfe_channel/final_clocks.txt $(BUILD)/dfe_ch
 # The top repairs after the tree one corner a session (flow/lib/repair.tcl)
 REPAIR_BY_CORNER.alabaster_dfe := 1
 
+# The top's routed hold ECO judges hold one mode and one corner a session
+# (flow/lib/eco_slack.sh) before its repair session, which closure.tcl turns
+# on with eco_hold_fix.
+HOLD_ECO.alabaster_dfe := 1
+
 # Write the inputs' checksums, and touch the stamp only when they change, so
 # that a stage is redone when the content of an input changes, not its date.
 define stamp
@@ -135,12 +140,13 @@ $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 	BLOCK=$(1) $(OPENROAD) -log $(BUILD)/$(1)/detail.log flow/lib/detail.tcl
 
 # Routed-database ECO, a scripted stage that may change nothing
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
-        constraints/$(1).func.sdc $(FLOW_LIB) FORCE
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
+        flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD) -log $(BUILD)/$(1)/eco_extract.log flow/lib/eco.tcl
+	$(if $(HOLD_ECO.$(1)),flow/lib/eco_slack.sh $(1))
 	BLOCK=$(1) ECO_STEP=repair $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
 
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/lib/finish.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \

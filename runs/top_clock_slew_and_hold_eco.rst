@@ -58,3 +58,91 @@ the third, left them 12 to 31 ps late and the skew at 75.0 ps (limit 100). Its r
 of ten drivers, 18 copies of ten drivers, and buffers in front of three lone loads. The three pins that stay over
 60 ps read 82.8, 67.5 and 60.1 ps on placement estimates. The third try is the committed step. It has not
 been routed or signed off.
+
+2. Routed hold ECO
+==================
+
+Cause
+-----
+
+The top repairs hold only on placement estimates, one corner a session (``repair.tcl``): with both corners in
+one session, a divided clock takes the slow corner's latency up to its gate at the fast corner too, and a
+repair after routing chases misses that no single corner has. After the detailed route, 867 endpoints missed
+hold at FF in functional mode in sign-off, most of them the arbiter's FIFO entries behind ``capture_data``
+(537) and scan-chain links (253 ``SI`` pins). A probe read the routed top of acd65dc with FF alone and the
+flow's own extraction, and counted the same 867 endpoints under 0 ps. The same probe on the global route
+(``route.odb``, global-route estimates) found 730 of them under 0 ps at FF, but none of the 59 that miss at
+SS, where the global route read up to 47 ps better than the routed top.
+
+Fix
+---
+
+``flow/lib/hold_eco.tcl``, run by ``eco.tcl`` when ``eco_hold_fix`` is set (the top only):
+
+1. ``flow/lib/eco_slack.sh`` runs six sessions side by side, one mode (func, shift) and one corner (SS, TT,
+   FF) each, on the routed database and the flow's extraction. Each writes every endpoint's setup and hold
+   slack. The functional sessions then put each delay cell (HB1 to HB4, RVT) in front of six endpoints, in
+   memory only, and write the least hold gain and the largest setup loss that they saw.
+2. The repair session takes every endpoint under 5 ps of hold slack in any mode and corner, groups them by
+   the net that feeds them, and gives each net the shortest chain of delay cells whose least gain covers the
+   worst need at every corner and whose largest loss keeps 15 ps of setup slack at every corner in both
+   modes. Each chain goes in front of the loads that need it, placed at their centre. Every other instance is
+   locked while detailed placement legalizes the new cells. The changed nets lose their wires and are routed
+   again by the incremental global route and the detailed router.
+3. Every choice is written to ``eco_hold.txt``.
+
+A session that fails, or that leaves no table or no summary line, fails the stage. That was seen once on a
+block name with no design behind it: ``eco_slack.sh`` exited 1 with one message for each of the six sessions
+and each missing delay table.
+
+Run
+---
+
+The stage ran on the routed top of the clean-checkout run of acd65dc (its ``detail.odb`` and the flow's
+extraction), from the working tree of this commit, and the top was then finished (``finish.tcl`` from the ECO,
+GDS) and signed off with ``signoff run --only slack,electrical,clocks,routing`` on 4 threads.
+
+* Slack sessions: 48 s for all six side by side. Hold misses under 0 ps: 867, 166 and 59 (func at FF, TT and
+  SS), 883, 194 and 88 (shift at FF, TT and SS), against sign-off's 867, 166, 59, 886, 189 and 92.
+* Delay cells (least gain / largest loss): HB1 10.5 / 12.6 ps at FF and 26.0 / 36.0 ps at SS, HB2 19.5 / 30.5
+  and 45.2 / 58.3, HB3 29.2 / 37.6 and 61.2 / 75.2, HB4 41.0 / 46.6 and 86.5 / 99.5.
+* Repair: 1,735 endpoints under the 5 ps target on 983 nets, 983 cells (752 HB1, 208 HB2, 22 HB3, one HB4),
+  none short of the target. Detailed placement moved the new cells by 4.7 um at most.
+* Routing: the detailed router passed over the whole top again, as in a first route. The first try kept the
+  old nets' wires and was stopped early in its second pass, with 1,895 markers. The second try, with the
+  wires of the 983 changed nets destroyed, took 2 h 30 min on 6 threads (00:17 to 02:47), five passes with
+  1,923, 507, 472, 3 and 0 markers, and no antenna violation.
+
+Sign-off's slack before (clean-checkout run of acd65dc) and after the ECO:
+
+=====================  ===============================  ===============================
+Check                  before                           after the ECO
+=====================  ===============================  ===============================
+setup, func, SS        +29.0 ps                         +29.7 ps
+hold, func, SS         -11.3 ps, 59 endpoints           +7.1 ps
+hold, func, TT         -14.0 ps, 166 endpoints          +6.7 ps
+hold, func, FF         -20.2 ps, 867 endpoints          -0.7 ps, 3 endpoints
+hold, shift, SS        -40.7 ps, 92 endpoints           -13.0 ps, 15 endpoints
+hold, shift, TT        -26.0 ps, 189 endpoints          -9.3 ps, 7 endpoints
+hold, shift, FF        -21.3 ps, 886 endpoints          -10.2 ps, 14 endpoints
+=====================  ===============================  ===============================
+
+Setup passes in both modes at every corner. The three functional misses are FIFO entries behind
+``capture_data`` that the flow's extraction put 0.7 ps over the target. The shift-mode misses are all
+``cfg_in_data`` into the decoder's ``assembly_header`` and ``assembly_data`` registers, which the ECO's shift
+sessions read well clear: ``assembly_header[8]`` at +19.4 ps at SS, where sign-off reads -13.0 ps. The ECO
+judges shift mode as the flow's shift repair does, with scan_en free so that OpenSTA clocks the registers behind
+the clock gates, and sign-off holds scan_en at 1. That difference is not resolved yet. The flow's own final
+report, with both corners loaded, read -5.5 ps of shift-mode setup on ``scan_in[33]`` to ``ctl_data[145]``
+through the new HB2 cell, which sign-off does not see.
+
+3. Still open
+=============
+
+* Both changes in a full rebuild and sign-off.
+* The routed hold ECO costs a second full pass of the detailed router at the top (2 h 30 min on 6 threads
+  here). A repair in the routing session itself, where the router keeps its state, is not written yet.
+* The ECO's shift-mode judgement, which reads the decoder's ``cfg_in_data`` inputs up to 32 ps better than
+  sign-off.
+* Three clock pins over 60 ps at TT on placement estimates after the slew repair, and the clk_q skew at the
+  tree, which rose from 59.9 to 75.0 ps.

@@ -53,7 +53,13 @@ set route_hold_repair 0
 # counted.
 set detail_iterations 24
 
-# The top's routed database goes to the final stage unrepaired: with both
-# corners in one session its hold figures include the divided-clock latency
-# trap, and a repair here reruns the detailed router over the whole top.
+# The top's routed database is not given to repair_timing: with both corners
+# in one session its hold figures include the divided-clock latency trap.
+# Hold is mended instead by delay cells chosen from slack judged one corner
+# and one mode a session (hold_eco.tcl), which keep 15 ps of setup slack at
+# every corner, and only the changed nets lose their wires. The detailed
+# router still passes over the whole top again.
 set eco_repair        0
+set eco_hold_fix      1
+set eco_hold_target   5
+set eco_setup_guard   15

@@ -8,6 +8,11 @@ source flow/lib/common.tcl
 # runs in a session of its own (ECO_STEP=extract), and the repair session
 # reads its SPEF into a fresh copy of the routed database.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+source flow/lib/hold_eco.tcl
+if {$step eq "slack"} {
+    eco_write_slack $::env(CORNER) $::env(MODE)
+    exit
+}
 read_db $build/detail.odb
 if {$step eq "extract"} {
     define_process_corner -ext_model_index 0 X
@@ -28,6 +33,44 @@ read_constraints $sdc_func
 
 source flow/lib/report.tcl
 report_corners eco_before
+
+# ----------------------------------------------------------------------------
+# Hold ECO, one corner a session (hold_eco.tcl)
+# ----------------------------------------------------------------------------
+# Every instance is locked while the new cells are legalized, so that only
+# they move, and gets its own status back after. The new cells are placed
+# where insert_buffer puts them, by their loads.
+if {$eco_hold_fix} {
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set block_db [ord::get_db_block]
+    set statuses {}
+    foreach inst [$block_db getInsts] {
+        lappend statuses $inst [$inst getPlacementStatus]
+        if {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set inserted [eco_hold_repair]
+    detailed_placement
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    eco_destroy_touched_wires
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+    if {$inserted > 0} {
+        detailed_route \
+            -output_drc $build/eco_drc.rpt \
+            -droute_end_iter $detail_iterations \
+            -verbose 1
+    }
+    check_antennas -report_file $build/eco_antennas.txt
+    write_stage eco
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -90,9 +90,9 @@ The Makefile builds both levels in stages under `build/`, and each target below 
 |---|---|
 | `make synth` | synthesis |
 | `make place` | floorplan, power grid, global placement and scan stitching |
-| `make cts` | clock tree |
+| `make cts` | clock tree (at the top, with the sinks' slew repaired before the alignment with the partitions) |
 | `make route` | global routing and its repair |
-| `make final` | detailed routing, the routed ECO, fill, extraction and the final netlist, DEF and SPEF |
+| `make final` | detailed routing, the routed ECO (at the top, delay cells for hold, chosen from slack judged one mode and one corner a session), fill, extraction and the final netlist, DEF and SPEF |
 | `make gds` | GDS |
 | `make abstract` | the routed partition's LEF and Liberty views for the top |
 | `make -j2 signoff` | every level rebuilt to GDS, the sign-off of both levels (the partition's beside the top's flow), then the project's own checks, and a verdict line per level |
