@@ -10,59 +10,56 @@ The picture shows the routed partition (115.8 x 92.9 um) with its registers colo
 
 ## Targets and results
 
-The design is not signed off. `make signoff` ran from a clean checkout of acd65dc (from 16:01 UTC on 2026-12-20, recorded in `runs/release_trunk.rst`), the first full rebuild with the top's placed clk_f trunk. The partition came out SIGNOFF OPEN on one miss, shift-mode hold at FF (-2.4 ps on 3 endpoints). Its fix, the flow's shift-mode repair with the clock gates passing scan_clk (bd59e45, `runs/shift_mode_repair.rst`), came after the run started. A 6-thread run of the partition with it passed every sign-off check but the record row, whose power it lowers, and the stale pending row of the miss, which is now removed. The top came out SIGNOFF FAIL: 23 checks passed (drc among them), slack failed, and gatesim, clocks, electrical, levels and record stayed open. Setup is met everywhere, and the misses are hold on scan-chain links and shift-mode inputs, slew on a die-wide tie net and on scan_en, and clock slew on 45 pins. The fixes for the slew and shift-mode misses are in bd59e45 and the gatesim fix in c3ebe73, after the run's commit. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `make signoff` ran from a clean checkout of 3aa9d25 (from 22:19 UTC on 2026-12-20, recorded in `runs/release_shift_repair.rst`), the first full rebuild with the shift-mode repair of bd59e45. The partition came out SIGNOFF OPEN only on its record row, which `signoff run --record` then wrote again from that build (1f4e51c); a sign-off of the same partition build at 1f4e51c says SIGNOFF PASS. The top's sign-off failed on clocks, with slack and electrical open and 23 checks passed (drc, levels and record had not reported when this was written, and the failed check makes the verdict SIGNOFF FAIL). Setup is met everywhere. Its misses are hold in both modes (-49.0 ps at FF on 194 endpoints in functional mode, worst on the spine's clk_f reset registers), signal slew on ten pins at SS (worst 0.369 ns, against 0.884 ns on 33 pins before), clock slew at TT on 40 pins and the clock skew among the clk_f port registers, both at `q_phase_east`'s register behind a long clock wire. Two closure steps came after the run started and were judged stage by stage (`runs/top_clock_slew_and_hold_eco.rst`): the clock slew repair of 8eb20d8 took the top's tree from 44 to 3 clock pins over 60 ps at TT on placement estimates, and the routed hold ECO of 6ee5ca4, on the routed top of acd65dc, cut functional hold from -20.2 ps on 867 endpoints to -0.7 ps on 3 and shift-mode hold from -40.7 to -13.0 ps with setup unchanged. Neither has been through a full rebuild yet. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at a1b8155: no RTL file has changed since, and none of the diagnosed misses calls for an RTL change. The one failing netlist simulation of the first pass (test `sync` from random starts) was a testbench fault. Its clk_q check took a power-up beat before the block reset had reached the arbiter's output registers, and c3ebe73 judges no output before the reset has settled, as its other checks already did.
 
-The figures of the clean-checkout run of acd65dc (8 threads) are listed below, the partition's from its sign-off and the top's from its sign-off where it had reported, else from the flow's own extraction.
+The figures of the clean-checkout run of 3aa9d25 (8 threads) are listed below, the partition's from its sign-off and the top's from its sign-off, else from the flow's own extraction where the source says so.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| setup slack at SS | at least 0 | +31.2 ps | +29.6 ps clk_f, +58.2 ps clk_q; output setup passes | partition sign-off; top `final_corners`, sign-off slack |
-| hold slack, functional mode | at least 0 | +7.6 ps at FF | -20.2 ps at FF on 867 endpoints, -11.3 ps at SS (miss) | sign-off |
-| hold slack, shift mode | at least 0 | -2.4 ps at FF, 3 endpoints (miss) | -40.7 ps at SS, -21.3 ps at FF (miss) | sign-off |
-| signal slew | 0.32 ns | pass | 33 pins over at SS, worst 0.884 ns (miss) | sign-off electrical |
-| clock slew at TT | 60 ps | 27.2 ps | 114.5 ps on 45 of 6,450 pins (miss) | sign-off clocks |
-| clock skew per domain | 80 ps partition, 100 ps block | 83.7 ps over all clocks together, per domain below | clk_q 69.4 ps, clk_f 46.5 ps at SS | sign-off `clock_skew_ns`; top `final_clocks` |
-| partition `clk_f` pins | equal latency, 300 ps planned | | 272.5 to 278.2 ps at SS | top `final_clocks` |
-| insertion delay, clk_f and divided clocks | 595 and 714 ps | 213.9 and 280.8 ps mean inside | top clk_f up to 449.9 ps, clk_q up to 529.5 ps | sign-off `clock_arrival_*`; top `final_clocks` |
-| utilization | 58% partition | 59.7% | 72.6% of the core with macros at global route | sign-off; top `route_report` |
-| router violations, DRC | 0, no error | 0, pass (22,182 stock markers) | 0 after 7 passes; drc pass (276 of 1,377 windows) | sign-off; top `detail.log` |
-| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.855 mV) | pass, 9.28 mV on VDD and 9.58 mV on VSS (1.33% and 1.37% of 0.7 V) | sign-off |
-| power at 5,120 ksym/s | | 10.62 mW | power check passes, with each partition at 10.62 mW | sign-off |
+| setup slack at SS | at least 0 | +36.8 ps | +58.2 ps (flow: clk_f +60.1 ps, clk_q +53.0 ps) | sign-off slack; top `final_corners` |
+| hold slack, functional mode | at least 0 | +8.5 ps at FF | -49.0 ps at FF on 194 endpoints, -40.7 ps at TT on 23, -27.0 ps at SS on 9 (miss) | sign-off |
+| hold slack, shift mode | at least 0 | +8.5 ps at FF | -49.0 ps at FF on 202 endpoints, -40.7 ps at TT on 29, -27.0 ps at SS on 17 (miss) | sign-off |
+| signal slew | 0.32 ns | pass | 10 pins over at SS, worst 0.369 ns; TT and FF pass (miss) | sign-off electrical |
+| clock slew at TT | 60 ps | 27.1 ps | 242.6 ps on 40 of 6,450 pins, worst `q_phase_east` (miss) | sign-off clocks |
+| clock skew per domain | 80 ps partition, 100 ps block | 82.7 ps over all clocks together, per domain below | clk_q 58.3 ps, clk_f 88.8 ps at SS | sign-off `clock_skew_ns`; top `final_clocks` |
+| skew among a clock's port registers | sign-off's bar | 55.1 ps, pass | clk_f: `q_phase_east` 73.3 ps after the mean of 19 at SS, against 44.4 ps (miss) | sign-off clocks |
+| partition `clk_f` pins | equal latency, 300 ps planned | | 258.6 to 278.5 ps at SS | top `final_clocks` |
+| insertion delay, clk_f and divided clocks | 595 and 714 ps | 213.6 and 279.6 ps mean inside | top clk_f up to 509.2 ps, clk_q up to 535.1 ps at SS | sign-off `clock_arrival_*`; top `final_clocks` |
+| utilization | 58% partition | 59.1% | 72.7% of the core with macros at global route | sign-off; top `route.log` |
+| router violations, DRC | 0, no error | 0, pass (22,218 stock markers) | 0 after 7 passes; drc still running when this was written (it passed in the run of acd65dc) | sign-off; top `detail.log` |
+| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.851 mV) | pass, 9.68 mV on VDD and 9.34 mV on VSS (1.38% and 1.33% of 0.7 V) | sign-off |
+| power at 5,120 ksym/s | | 10.33 mW | power check passes, with each partition at 10.33 mW | sign-off |
 | LVS, equivalence, crossings | pass | pass | pass | sign-off |
-| netlist simulation | every test | pass | 19 of 20 (test sync from random starts, testbench fault fixed in c3ebe73) | sign-off gatesim |
+| netlist simulation | every test | pass | pass, 20 of 20 | sign-off gatesim |
 | coverage, lines and branches | 90% | 99.6% and 96.1% | pass | sign-off |
 | mutants caught, all and control | 85% and 70% | 100% and 95% | pass | sign-off |
 | loop latency | 7 clk_q cycles | 7, bit-exact | | testbench `loop_low`, `loop_high` (0c456bb) |
 | output interval at 5,120 ksym/s | 2,750 | | 2,746 | testbench `workload` (0c456bb) |
 
-The partition with bd59e45 (6 threads) and the top with bd59e45 at global route (4 threads, on the partition views of the run above) gave the figures below.
+The two closure steps that came after that run were judged at the stage that they change (`runs/top_clock_slew_and_hold_eco.rst`), and gave the figures below.
 
-| Target | Limit | Partition, signed off | Top, global route |
+| Step | Judged on | Before | After |
 |---|---|---|---|
-| setup slack at SS | at least 0 | +36.8 ps | +11.6 ps clk_f, +19.8 ps clk_q |
-| hold slack at FF, functional and shift mode | at least 0 | +8.5 ps in both | not judged (both corners loaded) |
-| shift-mode hold buffers | | 30, against 999 | 73, against 333 |
-| signal slew over the limit at SS | 0 pins | 0 | 0 pins (routed estimates), against 6 |
-| utilization | 58% partition | 59.1% | 72.6% |
-| power at 5,120 ksym/s | | 10.33 mW | |
+| clock slew repair at the sinks (8eb20d8) | the top's tree on the placement of bd59e45, TT on placement estimates; skew from the stage's report at SS | 44 clock pins over 60 ps; clk_q skew 59.9 ps | 3 pins over 60 ps (worst 82.8 ps); clk_q skew 75.0 ps |
+| routed hold ECO (6ee5ca4) | the routed top of acd65dc, sign-off slack | func hold -20.2 ps at FF (867 endpoints), -14.0 at TT, -11.3 at SS; shift hold -40.7 ps at SS (92), -26.0 at TT, -21.3 at FF; setup +29.0 ps | func hold -0.7 ps at FF (3 endpoints), SS and TT pass; shift hold -13.0 ps at SS (15), -9.3 at TT (7), -10.2 at FF (14); setup +29.7 ps |
 
 The project's own checks (`make checks`) ran on the outputs of the same run, started by hand beside the top's sign-off, and gave the results below.
 
 | Check | Limit | Result |
 |---|---|---|
-| flat timing, SS and FF | at least 0 | setup -23.9 / +185.8 ps, hold -11.3 / -26.5 ps (fail; every setup miss is a scan_in path in functional mode) |
+| flat timing, SS and FF | at least 0 | setup -27.9 / +183.5 ps, hold -27.0 / -49.0 ps (fail; every setup miss is a scan_in path in functional mode, the worst hold the spine's clk_f reset registers) |
 | crossing report | every pair with a reason | 76 clock pairs in `runs/crossing_report.rst`; fails with the flat timing |
-| top slack on partition clk_q pins against flat (review finding R1) | 20 ps | 856 of 3,904 pin checks over, up to 233.4 ps (fail) |
-| clock skew per domain, partition (SS / FF) | 80 ps | clk_f 19.3 / 7.7, clk_h 7.8 / 7.1, clk_q 29.3 / 24.1 ps |
-| clock skew per domain, top (SS / FF) | 100 ps | clk_f 46.5 / 43.0, clk_q 73.8 / 62.9 ps |
-| clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 109.5 / 93.5 ps (fail at SS), clk_h 14.4 / 14.4 ps, clk_q 73.8 / 69.8 ps |
-| skew at crossing registers, top and flat (SS / FF) | 100 ps | 125.7 / 90.0 ps (fail at SS) |
-| insertion delay from the port, flat (SS) | 595 and 714 ps | clk_f 512.9 ps, clk_h 531.8 ps, clk_q 568.9 ps |
+| top slack on partition clk_q pins against flat (review finding R1) | 20 ps | 876 of 3,904 pin checks over, up to 269.5 ps (fail) |
+| clock skew per domain, partition (SS / FF) | 80 ps | clk_f 19.0 / 8.2, clk_h 7.1 / 6.3, clk_q 29.2 / 23.5 ps |
+| clock skew per domain, top (SS / FF) | 100 ps | clk_f 88.8 / 91.4, clk_q 77.5 / 54.0 ps |
+| clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 93.6 / 91.4 ps (109.5 ps at SS in the run of acd65dc), clk_h 28.9 / 25.4 ps, clk_q 81.2 / 62.8 ps |
+| skew at crossing registers, top and flat (SS / FF) | 100 ps | 123.3 / 87.4 ps, the same at the top and flat (fail at SS; clk_f `channel_hold_f[0]` to clk_q `partition_reset[0]`) |
+| insertion delay from the port, flat (SS) | 595 and 714 ps | clk_f 514.0 ps, clk_h 533.2 ps, clk_q 582.4 ps |
 | scan shift through every chain | every chain | partition: 4 chains, 5,718 flops; top: 36 chains, 52,191 flops |
 | four-state simulation after reset | no unknown control output | pass at both levels, on RTL and on the synthesized netlists |
-| SLVT share, utilization, channels | 35%, 54 to 68%, 12 um | 0.1% and 59.7% (partition), 0.1% and 10.368 um channels (top) |
+| SLVT share, utilization, channels | 35%, 54 to 68%, 12 um | 0.5% and 59.1% (partition), 0.1% and 10.368 um channels (top) |
 
 The die is 502.848 x 264.400 um (132,953 um2) and the partition 115.776 x 92.880 um (10,753 um2), with 10.368 um channels between partitions.
 
