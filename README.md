@@ -6,7 +6,7 @@ Each channel is one hardened partition (`dfe_channel`, placed eight times), and 
 
 ![Routed channel partition, registers coloured by unit](runs/dfe_channel_routed.png)
 
-The picture shows the routed partition (115.8 x 92.9 um) with its registers coloured by unit: NCO blue, mixer orange, halving stages green, CIC red, prefilter purple, resampler brown, halfband pink, shaping FIR olive, control cyan, output light blue, other cells grey. The `in_` pins are on the south edge at the west, the `out_` pins at the east. The routed top of the clean-checkout run of acd65dc is in `runs/alabaster_dfe_routed.png` (partitions and SRAMs dark grey, trunk buffers red, top registers coloured by unit, drawn by `scripts/layout_picture.py`).
+The picture shows the routed partition (115.8 x 92.9 um) with its registers coloured by unit: NCO blue, mixer orange, halving stages green, CIC red, prefilter purple, resampler brown, halfband pink, shaping FIR olive, control cyan, output light blue, other cells grey. The `in_` pins are on the south edge at the west, the `out_` pins at the east. The routed top of the clean-checkout run of 3aa9d25 is in `runs/alabaster_dfe_routed.png` (partitions and SRAMs dark grey, trunk buffers red, top registers coloured by unit, drawn by `scripts/layout_picture.py`).
 
 ## Targets and results
 
