@@ -167,7 +167,8 @@ $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/detail.log flow/lib/detail.tcl
 
 # Routed-database ECO, a scripted stage that may change nothing
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/$(1)/routed_eco.tcl) \
+        flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
         flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 

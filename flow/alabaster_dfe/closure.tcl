@@ -79,21 +79,12 @@ set detail_iterations 24
 # in one session its hold figures include the divided-clock latency trap.
 # Hold is mended instead by delay cells chosen from slack judged one corner
 # and one mode a session (hold_eco.tcl), which keep 15 ps of setup slack at
-# every corner, and only the changed nets lose their wires. The router's
-# first passes keep every net that still has its wire (eco_route.tcl); in the
-# rebuild of 3bbc7d9 they still took 22 minutes each over the whole top.
-# The detailed route of that rebuild left 5 markers in one spot of 2.1 x 1.6
-# um, three of them a signal wire on M3 against the VDD via stack from the M2
-# rail to the M5 strap at x = 228.372 um. The ECO removes those stacks at the
-# three rail crossings that the markers name (the rails are fed by the straps
-# 5.4 um on either side) and routes afresh every signal net within
-# eco_marker_radius (um) of a marker: 0.5 um is about 14 M3 tracks on each
-# side of the spot.
+# every corner, and only the changed nets lose their wires. The detailed
+# router still passes over the whole top again.
 set eco_repair        0
 set eco_hold_fix      1
 set eco_hold_target   5
 set eco_setup_guard   15
-set eco_marker_radius 0.5
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -10,6 +10,10 @@ source flow/lib/common.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 source flow/lib/hold_eco.tcl
 source flow/lib/eco_route.tcl
+set eco_marker_radius 0
+if {[file exists flow/$block/routed_eco.tcl]} {
+    source flow/$block/routed_eco.tcl
+}
 if {$step eq "slack"} {
     eco_write_slack $::env(CORNER) $::env(MODE)
     exit

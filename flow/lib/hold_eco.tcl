@@ -36,7 +36,6 @@ foreach {name value} {
     eco_hold_fix    0
     eco_hold_target 5
     eco_setup_guard 15
-    eco_marker_radius 0
     eco_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 } {
     if {![info exists $name]} {
