@@ -56,6 +56,12 @@ REPAIR_BY_CORNER.alabaster_dfe := 1
 # on with eco_hold_fix.
 HOLD_ECO.alabaster_dfe := 1
 
+# The final stage starts from the routed ECO's database; at the top, from
+# the markers stage after it, which removes the grid's via stacks that the
+# last route's markers name (flow/lib/markers.tcl).
+FINISH_FROM.dfe_channel   := eco
+FINISH_FROM.alabaster_dfe := markers
+
 # The top repairs hold on the global route as well, with margins for what
 # the detailed route loses (closure.tcl), so that it is routed in detail once.
 HOLD_AT_ROUTE.alabaster_dfe := 1
@@ -167,8 +173,7 @@ $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/detail.log flow/lib/detail.tcl
 
 # Routed-database ECO, a scripted stage that may change nothing
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/eco_route.tcl $(wildcard flow/$(1)/routed_eco.tcl) \
-        flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
         flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
@@ -177,12 +182,20 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	$(if $(HOLD_ECO.$(1)),flow/lib/eco_slack.sh $(1))
 	BLOCK=$(1) ECO_STEP=repair $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/eco.odb flow/lib/finish.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
+# Markers of the last route against the power grid (flow/lib/markers.tcl),
+# where FINISH_FROM names that stage
+$(BUILD)/$(1)/markers.inputs: $(BUILD)/$(1)/eco.odb flow/lib/markers.tcl $(FLOW_LIB) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/markers.odb: $(BUILD)/$(1)/markers.inputs
+	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/markers.log flow/lib/markers.tcl
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(FINISH_FROM.$(1)).odb flow/lib/finish.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \
         constraints/$(1).func.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_clocks.txt &: $(BUILD)/$(1)/final.inputs
-	BLOCK=$(1) FINISH_FROM=eco $(OPENROAD.$(1)) -log $(BUILD)/$(1)/final.log flow/lib/finish.tcl
+	BLOCK=$(1) FINISH_FROM=$(FINISH_FROM.$(1)) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/final.log flow/lib/finish.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/stream.py $(GDS_BLOCKS.$(1))
 	$(KLAYOUT) -b -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

@@ -20,7 +20,7 @@ RAM_MODELS                := $(CHECK_BUILD)/cells/fakeram7_256x32.v tb/models/fa
 
 .PHONY: checks check-flat-timing check-clock-tree check-scan check-fourstate check-layout check-feed-points \
         test-check-feed-points test-checks test-check-flat-timing test-check-crossing test-check-clock-tree test-check-scan \
-        test-check-fourstate test-check-layout test-check-eco-pins
+        test-check-fourstate test-check-layout
 
 checks: check-flat-timing check-clock-tree check-scan check-fourstate check-layout check-feed-points
 
@@ -113,7 +113,7 @@ check-feed-points: $(BUILD)/dfe_channel/dfe_channel.lef
 # Each check fails on a bad input
 # ----------------------------------------------------------------------------
 test-checks: test-check-flat-timing test-check-crossing test-check-clock-tree test-check-scan \
-             test-check-fourstate test-check-layout test-check-feed-points test-check-eco-pins
+             test-check-fourstate test-check-layout test-check-feed-points
 
 test-check-flat-timing: $(BUILD)/lib/setup.done
 	TOP_OUT=$(SIGNOFF_OUT.alabaster_dfe) CHANNEL_OUT=$(SIGNOFF_OUT.dfe_channel) THREADS=$(CHECK_THREADS) \
@@ -139,8 +139,3 @@ test-check-layout:
 
 test-check-feed-points:
 	tests/checks/feed_points_fails.sh
-
-# The routed ECO's pin check (flow/lib/eco_route.tcl) on the partition's
-# routed database
-test-check-eco-pins: $(BUILD)/dfe_channel/detail.odb
-	ROUTED_DB=$< tests/checks/eco_pins_fails.sh

@@ -9,11 +9,6 @@ source flow/lib/common.tcl
 # reads its SPEF into a fresh copy of the routed database.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 source flow/lib/hold_eco.tcl
-source flow/lib/eco_route.tcl
-set eco_marker_radius 0
-if {[file exists flow/$block/routed_eco.tcl]} {
-    source flow/$block/routed_eco.tcl
-}
 if {$step eq "slack"} {
     eco_write_slack $::env(CORNER) $::env(MODE)
     exit
@@ -66,10 +61,8 @@ if {$eco_hold_fix} {
     eco_destroy_touched_wires
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-    # Only the changed nets, and the nets beside the routed database's
-    # markers, are routed again; every other wire is held (eco_route.tcl).
-    if {$inserted > 0 || [llength [eco_marker_boxes $build/detail_drc.rpt]] > 0} {
-        eco_route_nets $::eco_touched_nets $eco_marker_radius \
+    if {$inserted > 0} {
+        detailed_route \
             -output_drc $build/eco_drc.rpt \
             -droute_end_iter $detail_iterations \
             -verbose 1

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# markers.tcl  The routed top's markers against the power grid's via stacks
+# ----------------------------------------------------------------------------
+# The detailed route of the 3bbc7d9 rebuild left 5 markers in one spot of the
+# band, and the routed ECO after it 1: an M3 signal wire against the VDD via
+# stack from the M2 rail up to the M5 strap at x = 228.372 um, y = 123.93 um,
+# where the memory interface's staging inverters and the decoder's copy
+# registers are packed around the strap. The router cannot move a supply
+# net's shapes, and 24 passes did not move the signal wires off them.
+#
+# This stage reads the ECO's database and the marker report of the route that
+# made it: the ECO's own ($build/eco_drc.rpt) when it is newer than the
+# detailed route's database, else the detailed route's. For each marker that names a supply net, removes
+# that net's via stack (every via from M2 up to M5 at that point) wherever
+# one of its vias touches the marker. The rail keeps the straps 5.4 um on
+# either side, and sign-off's IR-drop, grid, LVS and DRC checks judge the
+# layout as written. Markers between signal nets are listed as left, for
+# sign-off's routing and DRC checks to judge; the stage changes nothing else.
+
+source flow/lib/common.tcl
+
+# The markers of a detailed route's report: {srcs {x1 y1 x2 y2}} in
+# database units, srcs the names after "net:"
+proc markers_read {report} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set markers {}
+    set srcs {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+            set srcs {}
+            foreach name [regexp -all -inline {net:\S+} $names] {
+                lappend srcs [string range $name 4 end]
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list $srcs [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                                              [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]]
+        } elseif {[regexp {^\s*violation type:} $line] || [string trim $line] eq ""} {
+            continue
+        } else {
+            error "markers: unparsed line in $report: $line"
+        }
+    }
+    close $file
+    return $markers
+}
+
+# Removes the supply net's via stack (every via of that net from M2 up to
+# M5 at one point) where a marker naming that net touches one of its vias.
+proc markers_clear_grid_vias {markers log} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach marker $markers {
+        lassign $marker srcs box
+        lassign $box mx1 my1 mx2 my2
+        foreach name $srcs {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+            set points {}
+            set vias {}
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {![$sbox isVia]} continue
+                    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                    set bottom [[$via getBottomLayer] getRoutingLevel]
+                    set top [[$via getTopLayer] getRoutingLevel]
+                    if {$bottom < 2 || $top > 5} continue
+                    lappend vias $sbox
+                    if {[$sbox xMax] < $mx1 || [$sbox xMin] > $mx2 || [$sbox yMax] < $my1 || [$sbox yMin] > $my2} continue
+                    lappend points [$sbox getViaXY]
+                }
+            }
+            if {[llength $points] > 0} {
+                lappend ::cleared_markers $marker
+            }
+            foreach point [lsort -unique $points] {
+                foreach sbox $vias {
+                    if {[$sbox getViaXY] ne $point} continue
+                    puts $log "removed [$net getName] via [[expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}] getName] at $point (dbu)"
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+            }
+        }
+    }
+    return $removed
+}
+
+
+read_db $build/eco.odb
+set report $build/eco_drc.rpt
+if {![file exists $report] || [file mtime $report] < [file mtime $build/detail.odb]} {
+    set report $build/detail_drc.rpt
+}
+if {![file exists $report]} {
+    error "markers: no marker report at $report"
+}
+set markers [markers_read $report]
+set log [open $build/markers.txt w]
+puts $log "# Markers of $report and the grid vias removed under them (flow/lib/markers.tcl)"
+set ::cleared_markers {}
+set removed [markers_clear_grid_vias $markers $log]
+set left 0
+foreach marker $markers {
+    lassign $marker srcs box
+    set state [expr {[lsearch -exact $::cleared_markers $marker] >= 0 ? "at a removed via stack" : "left"}]
+    if {$state eq "left"} {
+        incr left
+    }
+    puts $log "marker $state: [join $srcs { }] at $box (dbu)"
+}
+puts $log "# [llength $markers] markers, $removed grid vias removed, $left markers left"
+close $log
+puts "markers: [llength $markers] markers of the ECO's route, $removed grid vias removed, $left markers left"
+write_stage markers
