@@ -32,6 +32,7 @@ STAGES = (
     ("hold and clock-pin slew on the global route", "hold.inputs", ("hold.odb",)),
     ("detailed route", "detail.inputs", ("detail.odb",)),
     ("routed ECO", "eco.inputs", ("eco.odb",)),
+    ("grid vias at the last route's markers", "markers.inputs", ("markers.odb",)),
     ("final netlist, DEF, SPEF and reports", "final.inputs", ("final.odb", "final.def", "final.v", "final.spef")),
     ("GDS", "final.def", ("final.gds",)),
     ("views (LEF, Liberty at SS, TT and FF)", "abstract.inputs",
@@ -73,6 +74,10 @@ def main():
             folder = os.path.join(args.build, level)
             if name.startswith("views") and level != "dfe_channel":
                 row += ["", ""]
+                continue
+            # Only the top has the markers stage (FINISH_FROM in the Makefile)
+            if name.startswith("grid vias") and level != "alabaster_dfe":
+                row += ["none", "none"]
                 continue
             start = mtime(os.path.join(folder, stamp))
             ends = [mtime(os.path.join(folder, output)) for output in outputs]

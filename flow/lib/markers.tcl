@@ -10,12 +10,13 @@
 #
 # This stage reads the ECO's database and the marker report of the route that
 # made it: the ECO's own ($build/eco_drc.rpt) when it is newer than the
-# detailed route's database, else the detailed route's. For each marker that names a supply net, removes
-# that net's via stack (every via from M2 up to M5 at that point) wherever
-# one of its vias touches the marker. The rail keeps the straps 5.4 um on
-# either side, and sign-off's IR-drop, grid, LVS and DRC checks judge the
-# layout as written. Markers between signal nets are listed as left, for
-# sign-off's routing and DRC checks to judge; the stage changes nothing else.
+# detailed route's database, else the detailed route's. For each marker that
+# names a supply net, it removes that net's via stack (every via from M2 up
+# to M5 at that point, with its pads on M3 and M4) wherever one of its vias
+# touches the marker. The rail keeps the straps 5.4 um on either side, and
+# sign-off's IR-drop, grid, LVS and DRC checks judge the layout as written.
+# Markers between signal nets are listed as left, for sign-off's routing and
+# DRC checks to judge; the stage changes nothing else.
 
 source flow/lib/common.tcl
 
@@ -46,7 +47,9 @@ proc markers_read {report} {
 }
 
 # Removes the supply net's via stack (every via of that net from M2 up to
-# M5 at one point) where a marker naming that net touches one of its vias.
+# M5 at one point, and its pads on M3 and M4) where a marker naming that net
+# touches one of its vias. A pad left alone floats: sign-off's grid check
+# failed on the M3 pad of the first version of this stage (PSM-0069).
 proc markers_clear_grid_vias {markers log} {
     set block [ord::get_db_block]
     set removed 0
@@ -58,9 +61,18 @@ proc markers_clear_grid_vias {markers log} {
             if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
             set points {}
             set vias {}
+            set pads {}
             foreach swire [$net getSWires] {
                 foreach sbox [$swire getWires] {
-                    if {![$sbox isVia]} continue
+                    if {![$sbox isVia]} {
+                        # The stack's pads between the rail and the strap
+                        # (pdngen's DRCFILL on M3 and M4)
+                        set level [[$sbox getTechLayer] getRoutingLevel]
+                        if {$level >= 3 && $level <= 4} {
+                            lappend pads $sbox
+                        }
+                        continue
+                    }
                     set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
                     set bottom [[$via getBottomLayer] getRoutingLevel]
                     set top [[$via getTopLayer] getRoutingLevel]
@@ -77,6 +89,13 @@ proc markers_clear_grid_vias {markers log} {
                 foreach sbox $vias {
                     if {[$sbox getViaXY] ne $point} continue
                     puts $log "removed [$net getName] via [[expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}] getName] at $point (dbu)"
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+                lassign $point x y
+                foreach sbox $pads {
+                    if {[$sbox xMin] > $x || [$sbox xMax] < $x || [$sbox yMin] > $y || [$sbox yMax] < $y} continue
+                    puts $log "removed [$net getName] [[$sbox getTechLayer] getName] pad [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] at $point (dbu)"
                     odb::dbSBox_destroy $sbox
                     incr removed
                 }
@@ -97,7 +116,7 @@ if {![file exists $report]} {
 }
 set markers [markers_read $report]
 set log [open $build/markers.txt w]
-puts $log "# Markers of $report and the grid vias removed under them (flow/lib/markers.tcl)"
+puts $log "# Markers of $report and the grid vias and pads removed under them (flow/lib/markers.tcl)"
 set ::cleared_markers {}
 set removed [markers_clear_grid_vias $markers $log]
 set left 0
@@ -109,7 +128,7 @@ foreach marker $markers {
     }
     puts $log "marker $state: [join $srcs { }] at $box (dbu)"
 }
-puts $log "# [llength $markers] markers, $removed grid vias removed, $left markers left"
+puts $log "# [llength $markers] markers, $removed grid vias and pads removed, $left markers left"
 close $log
-puts "markers: [llength $markers] markers of the ECO's route, $removed grid vias removed, $left markers left"
+puts "markers: [llength $markers] markers of the ECO's route, $removed grid vias and pads removed, $left markers left"
 write_stage markers
