@@ -188,6 +188,7 @@ $(BUILD)/$(1)/markers.inputs: $(BUILD)/$(1)/eco.odb flow/lib/markers.tcl $(FLOW_
 	$$(stamp)
 
 $(BUILD)/$(1)/markers.odb: $(BUILD)/$(1)/markers.inputs
+	BLOCK=$(1) MARKERS_STEP=extract $(OPENROAD.$(1)) -log $(BUILD)/$(1)/markers_extract.log flow/lib/markers.tcl
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/markers.log flow/lib/markers.tcl
 
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(FINISH_FROM.$(1)).odb flow/lib/finish.tcl flow/lib/report.tcl flow/$(1)/setup.tcl flow/$(1)/closure.tcl \

@@ -18,7 +18,24 @@
 # Markers between signal nets are listed as left, for sign-off's routing and
 # DRC checks to judge; the stage changes nothing else.
 
+# Then it times the result at SS in functional mode on the flow's extraction
+# of the ECO's database (written by a session of its own, MARKERS_STEP=extract,
+# since extraction drops the router's patches from the database in memory),
+# and gives the driver of each pin over the slew limit its SLVT twin, which
+# has the same footprint and pins: no wire changes. In the 3bbc7d9 rebuild
+# one net missed (an AO21x1 driving a NAND2 81 um along the band: 336.3 ps at
+# the load against 320 ps at SS), which the global route's repair with its
+# 20% margin had read under the limit.
+
 source flow/lib/common.tcl
+
+if {[info exists ::env(MARKERS_STEP)] && $::env(MARKERS_STEP) eq "extract"} {
+    read_db $build/eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/markers.spef
+    exit
+}
 
 # The markers of a detailed route's report: {srcs {x1 y1 x2 y2}} in
 # database units, srcs the names after "net:"
@@ -118,6 +135,7 @@ set markers [markers_read $report]
 set log [open $build/markers.txt w]
 puts $log "# Markers of $report and the grid vias and pads removed under them (flow/lib/markers.tcl)"
 set ::cleared_markers {}
+set ::markers_swapped {}
 set removed [markers_clear_grid_vias $markers $log]
 set left 0
 foreach marker $markers {
@@ -131,4 +149,56 @@ foreach marker $markers {
 puts $log "# [llength $markers] markers, $removed grid vias and pads removed, $left markers left"
 close $log
 puts "markers: [llength $markers] markers of the ECO's route, $removed grid vias and pads removed, $left markers left"
+
+# ----------------------------------------------------------------------------
+# Signal slew at SS: drivers of the pins over the limit to SLVT
+# ----------------------------------------------------------------------------
+read_timing_views SS
+source $platform/setRC.tcl
+source flow/$block/clock.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+read_spef $build/markers.spef
+set slew_log [open $build/markers_slew.txt w]
+puts $slew_log "# Signal pins over the slew limit at SS (func) on markers.spef, and their drivers swapped to SLVT"
+set swapped 0
+set before 0
+set block_db [ord::get_db_block]
+set db [ord::get_db]
+proc markers_slew_report {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -no_line_splits
+    return [utl::teeStringEnd]
+}
+foreach line [split [markers_slew_report] \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} continue
+    incr before
+    puts $slew_log "over: $pin slew $slew limit $limit"
+    set sta_pin [get_pins $pin]
+    set net [get_nets -of_objects $sta_pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [$block_db findInst [get_full_name [get_cells -of_objects $driver]]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavor]} continue
+        set twin [$db findMaster ${base}SL]
+        if {$twin eq "NULL"} {
+            error "markers: no SLVT twin of $master"
+        }
+        if {[lsearch -exact $::markers_swapped [$inst getName]] >= 0} continue
+        $inst swapMaster $twin
+        lappend ::markers_swapped [$inst getName]
+        puts $slew_log "swapped: [$inst getName] $master -> ${base}SL"
+        incr swapped
+    }
+}
+set after 0
+foreach line [split [markers_slew_report] \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+        incr after
+        puts $slew_log "left: $pin slew $slew limit $limit"
+    }
+}
+puts $slew_log "# $before pins over the limit, $swapped drivers swapped, $after pins over after"
+close $slew_log
+puts "markers: $before pins over the slew limit at SS, $swapped drivers swapped to SLVT, $after over after"
 write_stage markers
