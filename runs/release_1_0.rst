@@ -148,7 +148,79 @@ was run by hand in the same clone into its own folder (``make check-fourstate CH
 15:19 to 16:05), beside the top's detailed route: it passed at both levels on RTL and on the synthesized
 netlists.
 
-6. Still open
+6. Resumed at the routed ECO
+============================
+
+The session that ran the rebuild ended during the routed ECO's detailed route. The build folder kept every
+stage's database through ``detail.odb``, and the top was resumed from there on 2026-12-21 in the same clone and
+folder (``make -k -j2 signoff``, from 18:58 UTC, the same empty HOME and environment). make redid only the
+ECO stage and what follows it: every earlier stamp held the same content.
+
+* The ECO stage ran again from its extraction (18:59) to its database (20:48): 18 delay cells on 18 nets, the
+  same as before, and a detailed route of 1 h 41 min 17 s on 12 threads that took the 462 violations of its
+  first pass to 1 after its 8th and to 1 after its 24th (``top_closure.rst``, section 10). The marker left was
+  the detailed route's first: ``_06899_`` on M3 against the VDD via stack from the M2 rail to the M5 strap at
+  (228.372, 123.93) um.
+* That route's final stage and GDS followed, and the run was stopped in the top's sign-off for the one below,
+  whose only change is the markers stage.
+
+A clone of 1938e0e in a copy of that build folder (``make -k -j2 signoff`` from 21:19) took the same ECO
+database: make redid no stage before it, ran the new markers stage (3 s: the stack's three vias removed, no
+marker left), the top's final stage and GDS, and the partition's sign-off again (21:19 to 21:57, SIGNOFF PASS,
+28 passed, the same figures). The top's sign-off ran from 21:57:31 to 22:53:47 on 12 threads:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, structure, coverage, crossings, gatesim, equiv, rtl, power, placement,
+         mutants, parasitics, corners, macros, exceptions, constrained, sdc, lvs, drc, goals
+   FAIL  grid (VDD: the stack's M3 pad left floating), routing (the same pad against _06899_), ir (VDD not in
+         one piece), slack, clocks and levels (each only on its pending row: nothing fails under it)
+   OPEN  electrical (2 pins over the slew limit at SS), record (no row for the top yet)
+   SIGNOFF FAIL alabaster_dfe (not signed off): 22 passed; failed: grid, routing, ir, slack, clocks, levels;
+         open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures (sign-off's own, this run):
+
+================================  ======================================================================
+Figure                            Top, sign-off 21:57 to 22:53
+================================  ======================================================================
+setup slack                       +41.7 ps at SS (``scan_out[34]``), +153.3 ps TT, +170.1 ps FF
+hold slack, functional mode       +7.6 ps SS, +9.2 ps TT, +5.2 ps FF (scan links' ``SI`` pins)
+hold slack, shift mode            +7.6 ps SS, +9.2 ps TT, +5.2 ps FF
+recovery                          +830.9 ps at SS (``rst_n``)
+clock slew at TT                  49.4 ps (limit 60), 0 of 6,450 pins over
+port skew, clk_f and clk_q (SS)   11.4 ps (limit 44.4) and 42.5 ps (limit 177.8); scan_clk 104.2 ps (limit 500)
+mean clock arrival (SS)           clk_f 420.0 ps, clk_q 514.7 ps
+signal slew at SS                 2 pins over 0.32 ns: ``_26272_/B`` 0.3363 ns, ``_26271_/Y`` 0.3289 ns
+                                  (TT and FF pass, worst 0.2807 ns)
+power at the workload (TT)        108.5 mW, 104.1 mW of it the partitions and SRAMs
+static IR drop                    VSS 1.456% (10.2 mV, limit 2%); VDD not judged (not in one piece)
+drc                               0 violations (157,492 stock markers)
+lvs                               pass: 0 shorts, 0 of 33,879 nets open
+router violations                 1 (the marker above)
+cells, utilization                17,510 cells (42,000 at most), 72.9% of the core with the macros
+die                               502.848 x 264.400 um, 132,953 um2 (goal at most 135,100)
+================================  ======================================================================
+
+Every hold miss that the closure was about is gone at sign-off: -49.0 ps on 194 endpoints at FF in the run of
+3aa9d25, +5.2 ps now. So are the clock slew (242.6 ps at TT on 40 pins in that run) and the port skew of
+``q_phase_east`` (73.3 ps against 44.4 ps; the worst clk_f port register is now 11.4 ps from the mean).
+
+Two faults of the markers stage showed here. It removed the stack's vias and left pdngen's M3 pad of the stack
+(``DRCFILL``), which floated: the grid check failed on it (``PSM-0069``), and the pad is the very shape of the
+marker, so the short stayed. d675ffc removes the stack's M3 and M4 pads with its vias. The signal slew miss is
+an AO21x1 driving a NAND2 81 um along the band, which the global route's repair read under the limit;
+96200b1 gives such a driver its SLVT twin in the same stage, with no wire changed. On the same ECO database
+the stage then removed 4 shapes, left no marker, and read 2 pins over the slew limit before and none after
+(``_26271_`` to ``AO21x1_ASAP7_75t_SL``); the flow's final report lists no pin over the limit.
+
+Project checks of that build (``make checks``, from 22:53, on the sign-off outputs above):
+
+* flat timing at SS: setup -99.5 ps, hold +7.6 ps. Every setup miss is a ``scan_in`` port into a partition
+  chain's first ``SI`` pin in functional mode: ``scripts/flat_design.tcl`` dropped every multicycle of the top's
+  SDC, the scan_in ports' too, where it meant to drop those on the partition pins (fixed in e0c0f9c).
+
+7. Still open
 =============
 
 * The top's routed ECO, final stage, GDS and sign-off, the project checks on the routed levels, and the hand-off

@@ -302,7 +302,59 @@ buffer; the hold stage then put the same 3,576 delay cells as without it. Its fi
 that had no global route: the buffers are now made with ``odb`` calls, as the copies are, and the session
 returns to placement estimates before the delay cells. The routed result is the full rebuild's (below).
 
-10. Still open
+10. The routed ECO's detailed route and the last markers
+========================================================
+
+The release rebuild of 3bbc7d9 was resumed at its routed ECO on 2026-12-21 (``release_1_0.rst``, section 6):
+its build folder kept ``detail.odb``, and make redid the ECO stage, whose database the ended session had not
+written. The ECO put 18 delay cells on 18 nets (the same as before) and called ``detailed_route`` on the routed
+top, on 12 threads. The router keeps every net that still has its wire: its first three passes run in its
+incremental mode and route only the 36 nets without one, but each of them visits every region of the die.
+
+=====  ===========  ==========  ========================================================================
+Pass   Time         Violations  Note
+=====  ===========  ==========  ========================================================================
+0      22 min 26 s  462         the new cells' pins lie against wires that these passes may not move
+1      22 min 33 s  427
+2      7 min 31 s   425
+3      8 min 04 s   19          the first pass that rips up wires at the markers
+4-24   17 to 467 s  5, 5, 3, 3, then 1 from pass 8 to pass 24
+=====  ===========  ==========  ========================================================================
+
+The route took 1 h 41 min 17 s, and the ECO stage 1 h 49 min (18:59 to 20:48). The marker left is the
+detailed route's first: ``_06899_`` on M3 against the VDD via stack from the M2 rail to the M5 strap at
+(228.372, 123.93) um, where the memory interface's staging inverters and the decoder's copy registers are
+packed around the strap. The router cannot move a supply net's shapes.
+
+Tries, each on a copy of the same build folder:
+
+* Hold every other net as special wires, so that the router routes the changed nets alone (probes, never
+  committed as flow). The router reads no access points for special nets' pins and stopped after routing with
+  ``DRT-0300`` (``Preferred access point is not found``) without writing a wire (partition, 25 nets). After a
+  ``pin_access`` run and with ``-no_pin_access``, the partition's 25 nets routed to 0 violations in 6 min 34 s
+  on 3 threads; on the top the router crashed in ``GuideProcessor::coverPins`` on the new cells' access
+  points. Held nets save no time in any case, since the passes visit the whole die either way, and a held
+  neighbour cannot move where a new cell's pin lies against it. Dropped.
+* 70bf261 and d69b9eb: remove the VDD via stacks at all three VDD markers of the detailed route (9 vias), and
+  route afresh, with the ECO's nets, the 231 signal nets with a wire within 0.5 um of a marker. Its pass 0
+  ended with 2,517 violations (the stock ECO: 462), since the incremental passes may not move the wires
+  around those nets. Stopped in its pass 1; the files were removed in 1938e0e.
+* 1938e0e: the stock ECO is kept, and a markers stage after it (``flow/lib/markers.tcl``) reads the ECO's
+  database and its route's marker report, removes the supply net's via stack from M2 to M5 at each marker that
+  names a supply net, and lists in ``markers.txt`` what it removed and any marker left. On the ECO database
+  above it removed the stack at (228.372, 123.93) um (``VIA23``, ``VIA34``, ``VIA45``) in 8 s and left no
+  marker. The rail keeps the straps 5.4 um on either side. The top's sign-off of that database
+  (``release_1_0.rst``, section 6) failed grid, routing and IR drop on pdngen's M3 pad of the stack, left
+  floating, which is the marker's shape itself: d675ffc removes the stack's M3 and M4 pads too.
+* 96200b1: the same stage times the ECO's database at SS on an extraction of its own and gives the driver of
+  each pin over the slew limit its SLVT twin (same footprint, no wire changed). The sign-off above read 2 pins
+  over, ``_26272_/B`` 0.3363 ns and its driver ``_26271_/Y`` 0.3289 ns (an AO21x1 driving a NAND2 81 um along
+  the band); the stage swapped ``_26271_`` and read none over after.
+
+The ECO's detailed route still visits the whole die three times: the "reroutes only the nets it touches" of
+the closure holds for the wires (every other net keeps its own), not for the router's time.
+
+11. Still open
 ==============
 
 * None of these fixes has been through a full rebuild and sign-off. The trial top was not finished or signed

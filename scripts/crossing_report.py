@@ -207,9 +207,10 @@ def main():
     for path, command, reason in multicycles():
         lines.append('- ``%s`` (%s): %s' % (command, path, reason or 'NO REASON WRITTEN'))
     lines += ['',
-              'Flat timing times these paths without the multicycles, between the true clocks, and the',
-              'divider-phase assertion of the testbench checks after every sync that the dividers they rest',
-              'on are in phase.',
+              'Flat timing times the paths through the partition pins without their multicycles, between',
+              'the true clocks, and the divider-phase assertion of the testbench checks after every sync that',
+              'the dividers they rest on are in phase. The scan_in ports keep their functional multicycle',
+              'in flat timing, as in the top\'s sign-off.',
               '',
               '3. Top sign-off against flat timing on partition pins',
               '-----------------------------------------------------',

@@ -52,3 +52,8 @@ reached by that run.
 | release 1.0, partition `--release` (14:41 to 15:14, 2026-12-21) | 3bbc7d9 build, `signoff run --release`, 3 threads | dfe_channel | release bars, SIGNOFF PASS (28 passed) | +36.8 | 0 | +8.5 (FF) | 0 | drc pass | 6,050.9 | [release_1_0](release_1_0.rst) |
 | release 1.0, top (13:58 to 18:00 and on, 2026-12-21) | 3bbc7d9, clean clone | alabaster_dfe | detailed route (3 h 15 min, 5 markers after 24 passes); routed ECO of 18 cells still routing when recorded; sign-off not reached | +44.7 (SS, flow's extraction, before the ECO) | 0 | -14.9 (func, FF, 7 SI pins, before the ECO) | n/r | 5 router markers | 72.9% after the hold stage | [release_1_0](release_1_0.rst) |
 | CI (18:04 to 18:26, 2026-12-21) | c3bc73c, clean clone, empty HOME, `.ci/run` at nice 19 beside the release run | both | CI, exit 0 in 22 min 8 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| release 1.0, top resumed at the routed ECO (18:58 to 20:49, 2026-12-21) | 3bbc7d9, the clean-checkout build folder, `make -k -j2 signoff` | alabaster_dfe | routed ECO again (18 cells, detailed route 1 h 41 min: 462 violations after pass 0, 1 after pass 24), final and GDS; its sign-off stopped for the run below | +42.0 / - / +59.6 (flow's final report) | 0 | n/r | n/r | 1 router marker | n/r | [top_closure](top_closure.rst), section 10 |
+| ECO route probes (19:10 to 20:15, 2026-12-21) | working trees before 70bf261 on copies of the routed levels of 3bbc7d9, 3 and 4 threads | both | held nets as special wires: DRT-0300 without wires, then a crash on the top's new cells (dropped) | n/r | n/r | n/r | n/r | n/r | n/r | [top_closure](top_closure.rst), section 10 |
+| ECO with marker nets routed afresh (20:23 to 21:18, 2026-12-21) | d69b9eb on a copy of the 3bbc7d9 build | alabaster_dfe | routed ECO pass 0: 2,517 violations; stopped | n/r | n/r | n/r | n/r | 2,517 after pass 0 | n/r | [top_closure](top_closure.rst), section 10 |
+| markers stage and sign-off (21:19 to 22:53, 2026-12-21) | 1938e0e on a copy of the resumed 3bbc7d9 build, `make -k -j2 signoff` | both | partition SIGNOFF PASS again; top sign-off FAIL on grid, routing, ir (the stage's floating M3 pad), electrical (2 slew pins at SS) and stale pending rows; record open; hold, clocks, levels, lvs, drc pass | +41.7 (sign-off, SS) | 0 | +5.2 (func and shift, FF) | 0 | 1 router marker; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 6 |
+| CI (21:20 to 21:44, 2026-12-21) | 1938e0e, clean clone, empty HOME, `.ci/run` at nice 19 beside the run above | both | CI, exit 0 in 23 min 53 s | n/r | n/r | n/r | n/r | n/r | n/r | |
