@@ -17,13 +17,20 @@ demodulators, and all four use the same views. The ports, packets and
 registers are specified in the Alabaster-DFE interface, and the design, its
 floorplan and its clocking in the Alabaster-DFE specification.
 
-The block is not signed off. In the clean-checkout run of 3aa9d25 the top's
-sign-off failed on clocks, with slack and electrical open, while the partition
-built in that run passed its sign-off when it was run again at 1f4e51c. The
-clean-checkout rebuild of 3bbc7d9 for release 1.0 signed the partition off
-(SIGNOFF PASS, also under the release bars) with the same figures; its top had
-not reached sign-off when these notes were written, and the figures of the top
-below remain those of the run of 3aa9d25. Section 8 lists what is still open.
+The block is not signed off. The partition is: SIGNOFF PASS in the
+clean-checkout rebuild of 3bbc7d9, also under the release bars, and again on
+the same build at 1938e0e. The top of that rebuild was resumed at its routed
+ECO and signed off with the markers stage of 1938e0e (21:57 to 22:53 UTC on
+2026-12-21): hold in both modes, clock slew, port skew, levels, lvs and drc
+passed there, and the verdict was SIGNOFF FAIL on a floating M3 pad that the
+markers stage itself left (grid, routing, IR drop on VDD), on two pins over the
+signal slew limit at SS, and on pending rows of the checks that now pass.
+d675ffc, 96200b1 and cdb8763 mend those, and a sign-off of the mended
+database (23:07 to 00:17) says SIGNOFF PASS, 29 passed, with its record row
+written. No clean-checkout ``make signoff`` has yet built the top as it
+stands, so release 1.0 is not declared. The figures of the top below are those of the
+sign-off of 21:57 unless a row names another run, and the project checks ran
+on its outputs.
 
 The outline below is the one built in the clean-checkout runs of acd65dc and
 3aa9d25, which gave the same partition size. Heights are measured from the
@@ -94,36 +101,35 @@ block port.
 
 Insertion delay is counted from the ``clk_f`` port, and its limits match the
 ADC retimer and demodulator trees on the same PLL. The figures below come from
-the clean-checkout run of 3aa9d25, from the top's sign-off, the flow's final
-clock report of the top and the project's clock tree check on the flat block.
-The check passed the flat insertion delays at FF in that run, but no record
-gives their figures there.
+the project's clock tree check (``make checks``) and the top's sign-off of
+21:57 on 2026-12-21, on the resumed 3bbc7d9 build with the markers stage of
+1938e0e.
 
-=============================================  ===========  ==============  ============  ==================
-Figure                                         Limit (ps)   SS (ps)         FF (ps)       Source
-=============================================  ===========  ==============  ============  ==================
-insertion, clk_f, flat                         595          514.0           pass          clock tree check
-insertion, clk_h, flat                         714          533.2           pass          clock tree check
-insertion, clk_q, flat                         714          582.4           pass          clock tree check
-latest top register, clk_f                     595          509.2           not recorded  final clock report
-latest top register, clk_q                     714          535.1           not recorded  final clock report
-partition ``clk_f`` pins                       300 planned  258.6 to 278.5  not recorded  final clock report
-mean arrival at the 19 clk_f port registers                 435.9           not recorded  sign-off clocks
-``q_phase_east``'s register after that mean    44.4         73.3 (miss)     77.3 (miss)   sign-off clocks
-skew per domain, clk_f, flat                   100          93.6            91.4          clock tree check
-skew per domain, clk_h, flat                   100          28.9            25.4          clock tree check
-skew per domain, clk_q, flat                   100          81.2            62.8          clock tree check
-skew at crossing registers, flat               100          123.3 (miss)    87.4          clock tree check
-=============================================  ===========  ==============  ============  ==================
+=============================================  ===========  ==============  ==============  ==================
+Figure                                         Limit (ps)   SS (ps)         FF (ps)         Source
+=============================================  ===========  ==============  ==============  ==================
+insertion, clk_f, flat                         595          501.4           350.9           clock tree check
+insertion, clk_h, flat                         714          519.1           363.1           clock tree check
+insertion, clk_q, flat                         714          571.8           378.0           clock tree check
+latest top register, clk_f                     595          456.6           313.8           clock tree check
+latest top register, clk_q                     714          571.8           378.0           clock tree check
+partition ``clk_f`` pins                       300 planned  240.4 to 264.6  182.1 to 204.7  clock tree check
+mean arrival at the 19 clk_f port registers                 420.0           283.9           sign-off clocks
+worst clk_f port register from that mean       44.4         11.4            7.1             sign-off clocks
+skew per domain, clk_f, flat                   100          97.4            76.4            clock tree check
+skew per domain, clk_h, flat                   100          33.0            29.7            clock tree check
+skew per domain, clk_q, flat                   100          88.9            63.3            clock tree check
+skew at crossing registers, top and flat       100          115.1 (miss)    67.7 (top)      clock tree check
+=============================================  ===========  ==============  ==============  ==================
 
-The only latencies of the top at FF on record are placement estimates from the
-third trunk try on the working tree of 7e5235a, with the top's clk_f registers
-at 304.6 to 350.8 ps and its clk_q registers at 398.6 to 459.4 ps.
+The worst crossing is ``u_clocking.channel_hold_f[5]`` (clk_f) to
+``partition_reset[5]`` (clk_q): the tree stage aligned such pairs to 43.8 ps at
+SS on placement estimates, and the routed top reads 115.1 ps (section 8).
 
 The port budgets of section 4 count from the mean clock arrival at the block's
 port registers, not from the port. A partner's tree is therefore balanced to
-that mean, which was 435.9 ps after the ``clk_f`` port at SS in the run of
-3aa9d25. The hand-off gives the reference register's arrival at every corner
+that mean, which was 420.0 ps after the ``clk_f`` port at SS and 283.9 ps at
+FF in the sign-off of 21:57. The hand-off gives the reference register's arrival at every corner
 (section 7).
 
 2.2 Clock phase outputs
@@ -283,29 +289,31 @@ delay of 4,000 ps against it, and ``rst_n`` is bounded to 10,000 ps. The shift
 constraints assume that the functional ports hold still while the chains
 shift, so the chip keeps them steady in shift mode.
 
-The port slack on record is listed below. The top's sign-off reports inputs
-under its setup and hold items and outputs under items of their own, and no run
-record gives the slack of each port. The hand-off read-back writes it (section
-7), but no run of it is on record.
+The port slack on record is listed below, from the top's sign-off of 21:57 on
+2026-12-21 (resumed 3bbc7d9 build, markers stage of 1938e0e). The sign-off
+reports inputs under its setup and hold items and outputs under items of their
+own, and no run record gives the slack of each port; the hand-off read-back
+writes it (section 7).
 
-========================  =====================================  ================================================  ============================================
-Ports                     Check                                  Result                                            Run
-========================  =====================================  ================================================  ============================================
-every output              output setup and hold, both modes,     pass                                              top sign-off, clean-checkout run of 3aa9d25
+========================  =====================================  ================================================
+Ports                     Check                                  Result
+========================  =====================================  ================================================
+every output              output setup, both modes               pass; worst +41.7 ps at SS (``scan_out[34]``,
+                                                                 functional), +217.4 ps at FF
+every output              output hold, both modes                pass; worst +34.9 ps at FF (``q_phase_north``,
+                                                                 shift), ``dm_eob`` +43.5 ps at FF (functional)
+every input               setup and hold, both modes,            pass; hold over all endpoints +5.2 ps at FF
                           SS, TT and FF
-every input               setup, both modes, SS, TT and FF       pass (worst functional setup over all endpoints   top sign-off, clean-checkout run of 3aa9d25
-                                                                 +58.2 ps at SS)
-every input               hold                                   not recorded by port                              top sign-off, clean-checkout run of 3aa9d25
-``cfg_in_data``           hold, shift mode                       -40.7 ps at SS, the worst of 92 endpoints         top sign-off, clean-checkout run of acd65dc
-``cfg_in_data``           hold, shift mode                       -13.0 ps at SS, -9.3 ps at TT, -10.2 ps at FF,    sign-off slack after the routed hold ECO of
-                                                                 every shift-mode miss on these ports              6ee5ca4 on the routed top of acd65dc
-``scan_in``               setup, functional mode, flat timing    -27.9 ps at SS, into a partition chain's first    project checks, clean-checkout run of
-                                                                 flop                                              3aa9d25
-========================  =====================================  ================================================  ============================================
+``rst_n``                 recovery                               +830.9 ps at SS
+``scan_in``               setup, functional mode, flat timing    +36.8 ps at SS with the flat script of e0c0f9c,
+                                                                 which keeps the ports' multicycle (-99.5 ps
+                                                                 without it)
+========================  =====================================  ================================================
 
 The ``scan_in`` paths end at the scan input of a chain's first flop, which
-takes that input only while ``scan_en`` is high. Both ``cfg_in_data`` and
-``scan_in`` misses stand in section 8.
+takes that input only while ``scan_en`` is high; functional mode gives them a
+multicycle of two capture periods, and ``scripts/scan_inputs.tcl`` checks that
+they reach only ``SI`` pins.
 
 5. Power and IR drop
 ====================
@@ -318,36 +326,37 @@ an estimate. The figures on record are listed below.
 ===============================================  ===================================  ===========================================
 Figure                                           Value                                Run
 ===============================================  ===================================  ===========================================
-one partition                                    10.33 mW                             clean-checkout run of 3aa9d25
-one partition                                    10.62 mW                             clean-checkout runs of f652e56 and acd65dc
-block, eight partitions and nine SRAMs           108.85 mW (estimate)                 clean-checkout run of f652e56
-block                                            power check passed, total not        clean-checkout run of 3aa9d25
-                                                 recorded
+one partition                                    10.33 mW                             clean-checkout rebuild of 3bbc7d9
+block, eight partitions and nine SRAMs           108.5 mW (estimate), of which        top's sign-off of 21:57 on 2026-12-21
+                                                 104.1 mW partitions and SRAMs,
+                                                 2.9 mW clock, 1.2 mW leakage
 each SRAM, nine in a block                       1.5 mW (assumed)                     top's limits
 ===============================================  ===================================  ===========================================
 
-Four blocks at the figure of f652e56 come to about 435 mW.
+Four blocks come to about 434 mW.
 
 The static IR-drop limit of 3% per rail is the block's own, counted from the
 feed points of section 6 down to the cells. It is shared out in full, 1.0% to
 the partition and 2.0% to the top, because the drops of the two levels add.
 The top's run loads each partition's M6 supply pins with its workload power.
-The figures of the clean-checkout run of 3aa9d25 are listed below.
+The figures on record are listed below.
 
-=================================  ======  ===================================  ===================
+=================================  ======  ===================================  ===================================
 Level                              Limit   VDD                                  VSS
-=================================  ======  ===================================  ===================
-partition                          1.0%    0.122% (0.851 mV), one figure for    0.122% (0.851 mV)
-                                           both rails
-top, partitions loaded at M6       2.0%    1.38% (9.68 mV)                      1.33% (9.34 mV)
-both levels                        3.0%    1.50%                                1.45%
-=================================  ======  ===================================  ===================
+=================================  ======  ===================================  ===================================
+partition                          1.0%    0.122% (0.851 mV)                    0.115% (0.803 mV)
+top, partitions loaded at M6       2.0%    1.336% (9.35 mV), sign-off of the    1.456% (10.2 mV), both sign-offs
+                                           mended stage (23:07)
+both levels                        3.0%    1.46%                                1.57%
+=================================  ======  ===================================  ===================================
 
 No part of the 3% is set aside for the chip grid. The drop of the package, the
 bumps and any chip wiring ahead of the feed points comes on top of the block's.
-The run of 3aa9d25 left 1.50% on VDD and 1.55% on VSS of the block's 3% unused.
-That headroom is a result of one run, not a budget, and it moves with every
-rebuild.
+The figures above leave 1.54% (VDD) and 1.43% (VSS) of the block's 3% unused. That
+headroom is a result of these runs, not a budget, and it moves with every
+rebuild. The markers stage removes the grid's via stack from the M2 rail to
+the M5 strap where the last route's markers name a supply net (one stack in
+the runs above), and the IR-drop check judges the grid as built.
 
 6. Feed points
 ==============
@@ -451,8 +460,15 @@ checks: on the routed levels of acd65dc at SS, the derates alone moved an
 input check by up to 31.3 ps in the partition and 54.2 ps in the block at
 50 ps of slew.
 
-The hand-off views are not yet built from a signed-off run. The target ran once
-end to end on the routed levels of the clean-checkout run of acd65dc, with the
+The views of the build signed off at 21:57 (before the markers stage was
+mended) were written and read back by ``make handoff`` at e0c0f9c from 23:43
+UTC on 12 threads: GDS, LEF, netlists with the scan tables, SPEF (equal to the
+sign-off extraction at SS, TT and FF), SDC and Liberty of both levels all
+passed, and the partition's read-back passed with its model within 15.3, 10.4
+and 7.7 ps of flat timing at SS, TT and FF. The block's read-back was still running when these notes were written, and its result is not on record here. The views of the
+mended database, which the hand-off is for, have not been built.
+
+An earlier run of the target went end to end on the routed levels of the clean-checkout run of acd65dc, with the
 scripts of the working tree before 1d15e6a's constraints were final (59 min 33 s
 on 4 threads, of which 38 min went to the read-back). Every view was written and
 read back, and the models agreed with flat timing within 15.1, 10.4 and 7.7 ps
@@ -466,36 +482,35 @@ FF), and at the ``scan_in`` ports under the start-counted hold multicycle that
 8. Misses still open
 ====================
 
-Every miss stands in the sign-off's pending list (``signoff/pending``) with its
-figure. The misses are summarized below by class, with figures from the
-clean-checkout run of 3aa9d25. Two closure steps came after that run and have
-not been through a full rebuild. They are given in the last column, each judged
-at the stage that it changes.
+The misses and open items are listed below, with the run that shows each.
+Those of the sign-off stand in its pending list (``signoff/pending``).
 
 ==========================  ==================================================  =======  ==================================================
-Class                       Figure                                              Limit    Step since, not yet rebuilt
+Item                        Figure                                              Limit    Run, and the step since
 ==========================  ==================================================  =======  ==================================================
-hold, both modes            -49.0 ps at FF on 194 (func) and 202 (shift)        0        routed hold ECO of 6ee5ca4, which took the routed
-                            endpoints, -40.7 ps at TT, -27.0 ps at SS, worst             top of acd65dc to -0.7 ps on 3 endpoints (func)
-                            on the spine's clk_f reset registers                         and -13.0 ps on ``cfg_in_data`` (shift)
-clock slew at TT            242.6 ps on 40 of 6,450 clock pins, worst at        60 ps    slew repair of 8eb20d8, which left 3 pins over on
-                            ``q_phase_east``'s register                                  placement estimates
-clk_f port register skew    ``q_phase_east``'s register 73.3 ps after the       44.4 ps  not measured after 8eb20d8
-                            mean at SS, 75.6 ps at TT, 77.3 ps at FF
-signal slew at SS           10 pins, worst 0.369 ns                             0.32 ns  none, not analysed yet
-flat timing (project)       setup -27.9 ps at SS on ``scan_in`` paths, hold     0        the hold ECO above
-                            -27.0 ps at SS and -49.0 ps at FF
-top against flat (R1)       876 of 3,904 checks on the partitions' clk_q pins   20 ps    none, cause not analysed yet
-                            apart by more than 20 ps, up to 269.5 ps
-skew at crossing registers  123.3 ps at SS, top and flat                        100 ps   none
-records                     no record row of the top yet, and levels waits for           the top's first run that passes its other checks
-                            a partition run that passes ahead of the top's
+top sign-off                closed: SIGNOFF PASS (29 passed) on the mended                   d675ffc, 96200b1 and cdb8763 on the same ECO
+                            markers stage, 23:07 to 00:17 UTC; no pin over                   database; not yet a clean-checkout rebuild
+                            the slew limit (worst 0.2985 ns at SS), IR drop
+                            1.336% VDD and 1.456% VSS
+skew at crossing registers  115.1 ps at SS, top and flat (clk_f                 100 ps   clock tree check on the build of 21:57; 67.7 ps at
+                            ``channel_hold_f[5]`` to clk_q                               FF. The tree stage aligns these pairs to 43.8 ps
+                            ``partition_reset[5]``)                                      on placement estimates; the routed tree does not
+                                                                                         keep it
+top's record row            no row in ``runs/signoff.csv`` yet                           written with ``--record`` from the first top run
+                                                                                         that passes its other checks
+full rebuild                no clean-checkout ``make signoff`` has built the             the rebuild of 3bbc7d9 took 49 min for the
+                            top as it stands; the top above is the                       partition, 3 h 15 min for the top's detailed route
+                            rebuild of 3bbc7d9 resumed at its routed ECO                 and 1 h 49 min for its routed ECO
 ==========================  ==================================================  =======  ==================================================
 
-The drc result of the top in that run is not on record, and drc passed in the
-clean-checkout run of acd65dc. The ``q_phase_east`` misses touch the chip most
-directly, since that register drives the phase mark that the demodulator
-aligns to. Its output budget passed in the same run. The gap between the top's
-slack on the partitions' clk_q pins and flat timing (review finding R1) means
-that a timing model can read a port differently from the flat netlist. The
-read-back's 20 ps agreement check covers this at the block's own ports.
+Closed since the run of 3aa9d25, at the top's sign-off of 21:57: hold in both
+modes (-49.0 ps on 194 endpoints at FF, now +5.2 ps), clock slew at TT (242.6 ps
+on 40 pins, now 49.4 ps), the clk_f port register skew (``q_phase_east`` 73.3 ps
+from the mean against 44.4 ps, now 11.4 ps worst), levels, drc (0 violations)
+and lvs. In the project checks on the same outputs, the top-versus-flat
+comparison of review finding R1 passes (876 of 3,904 pin checks over 20 ps
+before, now none, largest 17.5 ps), and flat timing and the crossing report pass
+with the flat script of e0c0f9c (SS setup +36.8 ps, FF hold +5.2 ps). The
+``q_phase_east`` register drives the phase mark that the demodulator aligns to;
+its output hold is +54.8 ps at TT in shift mode and its port register skew
+passes at every corner.

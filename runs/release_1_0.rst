@@ -218,14 +218,46 @@ Project checks of that build (``make checks``, from 22:53, on the sign-off outpu
 
 * flat timing at SS: setup -99.5 ps, hold +7.6 ps. Every setup miss is a ``scan_in`` port into a partition
   chain's first ``SI`` pin in functional mode: ``scripts/flat_design.tcl`` dropped every multicycle of the top's
-  SDC, the scan_in ports' too, where it meant to drop those on the partition pins (fixed in e0c0f9c).
+  SDC, the scan_in ports' too, where it meant to drop those on the partition pins (fixed in e0c0f9c). Flat
+  timing at FF: setup +109.0 ps, hold +5.2 ps (pass).
+* crossing report: FAIL with the flat SS figure above; top-versus-flat on the partition pins (review finding
+  R1): pass, 3,904 pin checks, largest difference 17.5 ps (SS hold, ``u_channel_4/out_data[54]``).
+* ``make check-flat-timing`` again with e0c0f9c on the same outputs (23:14 to 23:39, its own folder): flat
+  timing SS setup +36.8 ps, hold +7.6 ps; FF setup +170.1 ps, hold +5.2 ps; crossing report PASS, 76 pairs;
+  R1 pass, 17.5 ps. ``runs/crossing_report.rst`` is that run's report.
+* clock tree: the partition passes at SS and FF; the top and flat pass every skew and insertion figure (flat
+  SS: clk_f 97.4 ps, clk_h 33.0 ps, clk_q 88.9 ps of skew, insertion 501.4, 519.1 and 571.8 ps) except the
+  skew at crossing registers at SS, 115.1 ps against 100 (clk_f ``u_clocking.channel_hold_f[5]`` to clk_q
+  ``partition_reset[5]``), top and flat; 67.7 ps at FF at the top.
+* The scan shift, four-state, layout and feed-point checks of this build were not run: the run's make was
+  stopped after the clock tree check, so that the hand-off views could be built before this record was
+  landed. The four-state check passed at both levels on this rebuild's RTL and synthesized netlists earlier
+  (section 5).
+
+A sign-off of the mended markers stage (d675ffc and 96200b1 on the same ECO database: 4 grid shapes removed,
+``_26271_`` swapped to SLVT, final stage and GDS again) with the pending rows of cdb8763, run with ``--record``
+into a copy of the build folder from 23:07:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, structure, coverage, placement, gatesim, equiv, grid, rtl, crossings,
+         macros, mutants, electrical, parasitics, corners, slack, power, exceptions, constrained, clocks, sdc,
+         ir, lvs, routing, drc, levels, goals
+   N/A   record (15 figures written to runs/signoff.csv, not compared), frozen, antenna, rebuilt, faults
+   SIGNOFF PASS alabaster_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It ended at 00:17. Its figures equal those of the table above except: no pin over the slew limit (worst
+``_21907_/A1`` 0.2985 ns at SS), IR drop 1.336% (9.35 mV) on VDD and 1.456% on VSS, 0 router violations, and
+``runs/signoff.csv`` now holds the top's row. The partition's run that its levels check read is the PASS of
+21:19 in the same build. Both levels therefore say SIGNOFF PASS on this build; it is not a clean-checkout
+``make signoff``, and release 1.0 is not declared.
 
 7. Still open
 =============
 
-* The top's routed ECO, final stage, GDS and sign-off, the project checks on the routed levels, and the hand-off
-  views of this run.
-* The routed ECO sweeps the whole die in the detailed router for a few new cells; a full rebuild with it does not
-  fit the 5 hours that the closure asks for (the detailed route alone took 3 h 15 min here).
-* The five markers left after 24 passes at the band's M5 strap beside the staging logic.
-* The scan links' hold misses on ``SI`` pins after routing (up to -14.9 ps at FF before the ECO).
+* A clean-checkout ``make signoff`` of the top as it stands: the top here is the rebuild of 3bbc7d9 resumed at
+  its routed ECO, with the markers stage after it. Such a rebuild takes over 5 hours (section 2 and above).
+* The skew at crossing registers at SS (115.1 ps, limit 100), in the project's clock tree check.
+* The scan shift, four-state, layout and feed-point checks on the routed levels of this build.
+* ``signoff run --release`` at the top.
+* The routed ECO's detailed route still visits the whole die three times (``top_closure.rst``, section 10).
