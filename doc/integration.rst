@@ -465,7 +465,7 @@ mended) were written and read back by ``make handoff`` at e0c0f9c from 23:43
 UTC on 12 threads: GDS, LEF, netlists with the scan tables, SPEF (equal to the
 sign-off extraction at SS, TT and FF), SDC and Liberty of both levels all
 passed, and the partition's read-back passed with its model within 15.3, 10.4
-and 7.7 ps of flat timing at SS, TT and FF. The block's read-back was still running when these notes were written, and its result is not on record here. The views of the
+and 7.7 ps of flat timing at SS, TT and FF. The block's read-back failed: its model's port slack differed from flat timing by up to 40.4 ps at SS on ``tc_valid`` (setup), with 105 of 428 checks over the 25 ps tolerance at SS, 5 at TT (32.0 ps) and 1 at FF (25.8 ps), so the target exited non-zero (00:40 UTC). The views of the
 mended database, which the hand-off is for, have not been built.
 
 An earlier run of the target went end to end on the routed levels of the clean-checkout run of acd65dc, with the

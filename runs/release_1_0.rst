@@ -261,3 +261,7 @@ It ended at 00:17. Its figures equal those of the table above except: no pin ove
 * The scan shift, four-state, layout and feed-point checks on the routed levels of this build.
 * ``signoff run --release`` at the top.
 * The routed ECO's detailed route still visits the whole die three times (``top_closure.rst``, section 10).
+* ``make handoff`` at e0c0f9c on the build signed off at 21:57 (23:43 to 00:40): every view written, the
+  partition's read-back passed (model within 15.3, 10.4 and 7.7 ps of flat timing at SS, TT and FF), and the
+  block's failed: model against flat up to 40.4 ps at SS on ``tc_valid`` (setup), 105 of 428 checks over the
+  25 ps tolerance at SS, 5 at TT and 1 at FF. The views of the mended database were not built.

@@ -65,12 +65,13 @@ Open, each in `signoff/pending` or below with its figure:
 * Skew at crossing registers at SS, 115.1 ps against 100 (project clock tree check), top and flat. The tree stage aligns these pairs to 43.8 ps on placement estimates, and the routed tree does not keep it.
 * A clean-checkout `make signoff` of the flow as it stands: the top here is the 3bbc7d9 rebuild resumed at its routed ECO. A full rebuild takes over 5 hours; the routed ECO's detailed router visits the whole die three times (1 h 49 min for the stage).
 * `signoff run --release` at the top, and release 1.0.
+* The hand-off read-back of the block: model against flat up to 40.4 ps at SS (tolerance 25 ps); and the views of the mended, signed-off database.
 * The scan shift, four-state, layout and feed-point checks on this build's routed levels.
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:140` survives in some runs; the mutants check passes at 95%.
 
 ## Hand-off views
 
-`make handoff`, part of `make signoff`, writes into `build/handoff/`: GDS of the partition and of the block (the block's with the eight partitions merged), LEF abstracts of both levels, Liberty timing models of both levels at SS, TT and FF (each corner from its own OpenROAD run, from an SDC without `set_driving_cell`), the final netlists with a scan-chain table, SPEF of both levels at each extraction corner, and standalone SDC of both levels for both modes. Each view is read back by the tool that takes it. On the build signed off at 21:57 (before the markers stage was mended), `make handoff` at e0c0f9c wrote every view and the partition's read-back passed (model within 15.3 ps of flat timing at SS); the block's read-back was still running when this was written. The views of the mended, signed-off database have not been built.
+`make handoff`, part of `make signoff`, writes into `build/handoff/`: GDS of the partition and of the block (the block's with the eight partitions merged), LEF abstracts of both levels, Liberty timing models of both levels at SS, TT and FF (each corner from its own OpenROAD run, from an SDC without `set_driving_cell`), the final netlists with a scan-chain table, SPEF of both levels at each extraction corner, and standalone SDC of both levels for both modes. Each view is read back by the tool that takes it. On the build signed off at 21:57 (before the markers stage was mended), `make handoff` at e0c0f9c wrote every view and the partition's read-back passed (model within 15.3 ps of flat timing at SS); the block's read-back failed: its model's port slack differs from flat timing by up to 40.4 ps at SS (`tc_valid`, setup; 105 of 428 checks over the 25 ps tolerance at SS, 5 at TT, 1 at FF), so the target exits non-zero. The views of the mended, signed-off database have not been built.
 
 ## Tools
 

@@ -59,4 +59,5 @@ reached by that run.
 | CI (21:20 to 21:44, 2026-12-21) | 1938e0e, clean clone, empty HOME, `.ci/run` at nice 19 beside the run above | both | CI, exit 0 in 23 min 53 s | n/r | n/r | n/r | n/r | n/r | n/r | |
 | flat timing with e0c0f9c (23:14 to 23:39, 2026-12-21) | e0c0f9c on the outputs of the sign-off of 21:57, 3 threads, own folder | flat | flat timing, crossing report, R1: all pass | +36.8 (flat, SS) | 0 | +5.2 (flat, FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 6 |
 | mended markers stage and sign-off (23:07 to 00:17, 2026-12-21/22) | d675ffc and 96200b1 (stage), cdb8763 (pending), on a copy of the resumed 3bbc7d9 build, `signoff run --record`, 12 threads | alabaster_dfe | markers stage, final, GDS; sign-off SIGNOFF PASS (29 passed), record written | +41.7 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 6 |
-| hand-off views (from 23:43, 2026-12-21) | e0c0f9c on the build signed off at 21:57, 12 threads | both | every view written; partition read-back pass (model within 15.3 ps of flat at SS); block read-back see record | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 6 |
+| hand-off views (from 23:43, 2026-12-21) | e0c0f9c on the build signed off at 21:57, 12 threads | both | every view written; partition read-back pass (model within 15.3 ps of flat at SS); block read-back FAIL (model vs flat up to 40.4 ps at SS, 105 of 428 checks over 25 ps), exit non-zero at 00:40 | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 6 |
+| CI (00:17 to 00:38, 2026-12-22) | 047cc7f, clean clone, empty HOME, `.ci/run` beside the hand-off run | both | CI, exit 0 in 20 min 2 s | n/r | n/r | n/r | n/r | n/r | n/r | |
