@@ -172,13 +172,17 @@ $(BUILD)/$(1)/detail.inputs: $(BUILD)/$(1)/hold.odb flow/lib/detail.tcl flow/$(1
 $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/detail.log flow/lib/detail.tcl
 
-# Routed-database ECO, a scripted stage that may change nothing
+# Routed-database ECO, a scripted stage that may change nothing. Where
+# flow/BLOCK/crossings.tcl exists, a session after the extraction chooses
+# delay cells for the crossing registers' clock pins, which the later
+# sessions put in.
 $(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
-        flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
+        $(wildcard flow/$(1)/crossings.tcl) flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_extract.log flow/lib/eco.tcl
+	$(if $(wildcard flow/$(1)/crossings.tcl),BLOCK=$(1) ECO_STEP=crossings $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_crossings.log flow/lib/eco.tcl)
 	$(if $(HOLD_ECO.$(1)),flow/lib/eco_slack.sh $(1))
 	BLOCK=$(1) ECO_STEP=repair $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
 

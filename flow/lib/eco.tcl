@@ -9,6 +9,23 @@ source flow/lib/common.tcl
 # reads its SPEF into a fresh copy of the routed database.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 source flow/lib/hold_eco.tcl
+
+# A level whose crossing registers are aligned on the routed tree has a
+# flow/BLOCK/crossings.tcl; its first session after the extraction
+# (ECO_STEP=crossings) chooses the cells, and every later session puts them
+# in before it times or repairs.
+set eco_crossings [file exists flow/$block/crossings.tcl]
+if {$eco_crossings} {
+    source flow/$block/crossings.tcl
+}
+if {$step eq "crossings"} {
+    if {!$eco_crossings} {
+        error "crossing ECO: flow/$block/crossings.tcl is missing"
+    }
+    eco_read_design_routed SS func
+    eco_crossing_choose
+    exit
+}
 if {$step eq "slack"} {
     eco_write_slack $::env(CORNER) $::env(MODE)
     exit
@@ -53,7 +70,11 @@ if {$eco_hold_fix} {
             $inst setPlacementStatus LOCKED
         }
     }
+    set crossing_cells [expr {$eco_crossings ? [eco_apply_crossings] : 0}]
     set inserted [eco_hold_repair]
+    if {$eco_crossings} {
+        lappend ::eco_touched_nets {*}$::eco_crossing_nets
+    }
     detailed_placement
     foreach {inst status} $statuses {
         $inst setPlacementStatus $status
@@ -61,7 +82,7 @@ if {$eco_hold_fix} {
     eco_destroy_touched_wires
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-    if {$inserted > 0} {
+    if {$inserted + $crossing_cells > 0} {
         detailed_route \
             -output_drc $build/eco_drc.rpt \
             -droute_end_iter $detail_iterations \
