@@ -143,14 +143,26 @@ proc write_port_slack {file_name note} {
 }
 write_port_slack $out/ports.tsv ""
 
-# The timing model's arcs carry no derate, since write_timing_model leaves
-# them out, so its outputs are compared with this run's slack without them;
-# its input checks carry the derates inside (flow/lib/input_checks.tcl) and
-# are compared with the slack above. The model is written in functional mode
-# only.
+# The timing model is compared with this run (scripts/handoff_readback.py).
+# Its arcs carry no derate, since write_timing_model leaves them out, so its
+# outputs are compared with the slack without derates; its input checks
+# carry the derates inside (flow/lib/input_checks.tcl) and are compared with
+# the slack with them. A port budget counts from a reference register inside
+# the level, whose clock path shares the trunk with the port's own register,
+# and this run takes back the pessimism of that shared trunk (clock
+# reconvergence pessimism removal). The model hides both registers, so a
+# level above cannot take it back: the model is compared with the slack
+# without that credit, and the credit itself is reported beside. The model
+# is written in functional mode only.
 if {$mode eq "func"} {
+    set sta_crpr_enabled 0
+    write_port_slack $out/ports_nocrpr.tsv ", without clock reconvergence pessimism removal"
+    set sta_crpr_enabled 1
     unset_timing_derate
     write_port_slack $out/ports_nominal.tsv ", without derates"
+    set sta_crpr_enabled 0
+    write_port_slack $out/ports_nominal_nocrpr.tsv ", without derates or clock reconvergence pessimism removal"
+    set sta_crpr_enabled 1
 }
 
 puts "PASS  hand-off flat $level $mode $corner: views linked, annotated and constrained, port slack in $out"

@@ -14,7 +14,7 @@ SOURCES = ['final.odb', 'final.def', 'final.gds', 'final.v', 'final.spef', 'scan
 VIEWS = [
     ('gds', 'layout, the block with its eight partitions merged'),
     ('lef', 'abstracts: pins, supply pins and obstructions'),
-    ('lib', 'timing models at SS, TT and FF, and the reference registers\' arrival'),
+    ('lib', 'timing models at SS, TT and FF with their early twins, and the reference registers\' arrival'),
     ('netlist', 'final netlists with the scan chains'),
     ('scan', 'scan chain tables'),
     ('spef', 'extracted parasitics, one file for every corner'),
@@ -32,12 +32,22 @@ derates to them. The input checks are tables against the pin's slew, each
 measured with the SDC's derates and the capturing clock's uncertainty, since
 a level's derates do not reach a model's checks.
 
+write_timing_model gives an output one arc per edge, from the late
+arrival. Each model LEVEL_CORNER.lib has an early twin
+LEVEL_CORNER_early.lib, whose output arcs are moved down by the gap
+between the late and the early arrival at that port, measured in the same
+session; read the model with read_liberty -max and the twin with -min.
+
 The models list VDD and VSS as input pins without arcs.
 
 The port budgets of the SDC count from a reference register's clock
 arrival. The model hides that register, and lib/LEVEL_CORNER.reference.tsv
 gives its early and late arrival at each corner, with and without derates,
-with no driver on clk_f, as the models are written. The block's SDC times
+with no driver on clk_f, as the models are written. The level's own
+timing takes back the pessimism of the clock trunk that a port's register
+shares with its reference register; a level above cannot, since the model
+hides both, so the model reads that much less slack at those ports
+(logs/readback_LEVEL.log, "reconvergence credit"). The block's SDC times
 its partitions as macros: its multicycles name the partitions' pins.
 
 ASAP7 has one set of extraction rules, so one SPEF serves SS, TT and FF.

@@ -16,15 +16,28 @@ CORNERS = ['SS', 'TT', 'FF']
 # without derates. Its input checks carry the SDC's derates inside
 # (flow/lib/input_checks.tcl), since a level's derates do not reach a model's
 # checks: its inputs are compared with the flat slack with derates, each
-# port delay moved by the reference register's arrival with derates. What
-# still sets the two apart is that arrival. Its early and late values differ
-# by the min and max slews along the tree (up to 21.5 ps at SS at the top,
-# 15 ps in the partition, half that at FF). The flat run removes the part
-# shared with the launching register as clock reconvergence pessimism on
-# output paths, and the model cannot, since it hides the tree. 25 ps covers
-# it at every corner. A view written from another layout, corner or
-# constraint set lands far outside it, as a fast view written beside the
-# slow corner does with its slow clock-to-output arcs.
+# port delay moved by the reference register's arrival with derates. Its
+# outputs have a late model and an early twin (flow/lib/handoff_model.tcl),
+# read with -max and -min.
+#
+# A port budget counts from a reference register inside the level, whose
+# clock path shares the trunk with the port's own register. The flat run
+# takes back the pessimism of that shared trunk (clock reconvergence
+# pessimism removal); the model hides both registers, so a level above
+# cannot. On the block's routed build of 2026-12-21 that credit was 31.1 ps
+# at SS on every port with a reference register (the derates on the clk_f
+# trunk up to the clk_q gate), and it set the model up to 40.4 ps apart
+# from the flat run. The model is therefore compared with the flat slack
+# without that credit, and the credit is reported beside, per corner.
+#
+# What still sets the two apart is the clk_f driver, which the flat run has
+# and the model does not (the reference arrivals are taken without it as
+# well), and the slews that the model's tables interpolate. Against the
+# flat run without the credit, the block's SS model with its early twin was
+# within 20.2 ps on that build. 25 ps covers it at every corner. A view
+# written from another layout, corner or constraint set lands far outside
+# it, as a fast view written beside the slow corner does with its slow
+# clock-to-output arcs.
 TOLERANCE_PS = 25.0
 
 
@@ -429,12 +442,13 @@ def command_compare(args):
                  '%d signal pins as in the netlist, supplies %s%s'
                  % (len(signal), ' '.join(supplies), '; differ: ' + ' '.join(mismatched[:8]) if mismatched else ''))
     # write_timing_model gives the supplies as plain input pins without arcs.
-    for corner in CORNERS:
-        liberty = liberty_ports(os.path.join(handoff, 'lib', '%s_%s.lib' % (level, corner)), level)
+    # Each corner has the model and its early twin.
+    for corner, twin in [(corner, twin) for corner in CORNERS for twin in ('', '_early')]:
+        liberty = liberty_ports(os.path.join(handoff, 'lib', '%s_%s%s.lib' % (level, corner, twin)), level)
         signal_pins = {name: direction for name, direction in liberty.items() if name not in supplies}
         differ = sorted(set(ports) ^ set(signal_pins))
         differ += sorted(name for name in set(ports) & set(signal_pins) if signal_pins[name] != ports[name])
-        verdict.item(not differ, 'Liberty pins %s' % corner,
+        verdict.item(not differ, 'Liberty pins %s%s' % (corner, twin.replace('_', ' ')),
                      '%d signal pins as in the netlist, supplies %s%s'
                      % (len(signal_pins), ' '.join(sorted(set(liberty) - set(signal_pins))),
                         '; differ: ' + ' '.join(differ[:8]) if differ else ''))
@@ -558,13 +572,29 @@ def command_compare(args):
     unlatched += multicycled
     for corner in CORNERS:
         model = port_slacks(os.path.join(args.readback, 'model', level, corner, 'ports.tsv'))
-        flat_derated = port_slacks(os.path.join(args.readback, 'flat', level, 'func', corner, 'ports.tsv'))
-        flat_nominal = port_slacks(os.path.join(args.readback, 'flat', level, 'func', corner, 'ports_nominal.tsv'))
-        directions = port_directions(os.path.join(args.readback, 'flat', level, 'func', corner, 'ports.tsv'))
-        if set(flat_nominal) != set(flat_derated) or set(directions) != {port for port, _ in flat_derated}:
-            verdict.item(False, 'model vs flat %s' % corner, 'the flat runs with and without derates list different ports')
+        folder = os.path.join(args.readback, 'flat', level, 'func', corner)
+        flat_derated = port_slacks(os.path.join(folder, 'ports_nocrpr.tsv'))
+        flat_nominal = port_slacks(os.path.join(folder, 'ports_nominal_nocrpr.tsv'))
+        credited = {'input': port_slacks(os.path.join(folder, 'ports.tsv')),
+                    'output': port_slacks(os.path.join(folder, 'ports_nominal.tsv'))}
+        directions = port_directions(os.path.join(folder, 'ports.tsv'))
+        if (set(flat_nominal) != set(flat_derated) or set(directions) != {port for port, _ in flat_derated}
+                or any(set(table) != set(flat_derated) for table in credited.values())):
+            verdict.item(False, 'model vs flat %s' % corner, 'the flat runs with and without derates or credit '
+                         'list different ports')
             continue
         flat = {key: (flat_derated if directions[key[0]] == 'input' else flat_nominal)[key] for key in flat_derated}
+        # The credit: the flat slack with the reconvergence pessimism taken
+        # back, less the slack without it
+        credit = sorted(((credited[directions[key[0]]][key] - flat[key], key) for key in flat
+                         if flat[key] is not None and credited[directions[key[0]]][key] is not None
+                         and key[0] not in unlatched), reverse=True)
+        if not credit or credit[-1][0] < -0.05:
+            verdict.item(False, 'model vs flat %s' % corner, 'the credit is missing or below 0 (%s)'
+                         % ('%.2f ps on %s %s' % (credit[-1][0], *credit[-1][1]) if credit else 'no port'))
+            continue
+        print('note  hand-off %s %-22s %s: up to %.1f ps on %s %s, which the model cannot take back'
+              % (level, 'reconvergence credit', corner, credit[0][0], credit[0][1][0], credit[0][1][1]))
         if set(model) != set(flat):
             verdict.item(False, 'model vs flat %s' % corner, 'the model and flat runs list different ports')
             continue
@@ -580,9 +610,16 @@ def command_compare(args):
         if over:
             detail += '; %d over %.0f ps' % (len(over), tolerance)
         verdict.item(bool(apart) and not over and not unpaired, 'model vs flat %s' % corner, detail)
+        # Against the flat run with the credit, the model should read less
+        # slack, not more: the most by which it reads more, for the record.
+        above = sorted(((model[key] - credited[directions[key[0]]][key], key) for key in timed
+                        if key not in unpaired and credited[directions[key[0]]][key] is not None), reverse=True)
+        if above:
+            print('note  hand-off %s %-22s %s: the model reads at most %+.1f ps of slack more than the flat run '
+                  'with the credit (%s %s)' % (level, 'model above flat', corner, above[0][0], *above[0][1]))
         with open(os.path.join(args.readback, 'model', level, corner, 'agreement.tsv'), 'w') as handle:
             handle.write('# Generated by scripts/handoff_readback.py, %s %s, inputs with derates and outputs without, '
-                         'tolerance %.0f ps\n'
+                         'flat without the reconvergence credit, tolerance %.0f ps\n'
                          % (level, corner, tolerance))
             handle.write('port\tside\tmodel_ps\tflat_ps\tdifference_ps\n')
             for key in timed:

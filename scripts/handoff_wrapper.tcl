@@ -31,7 +31,8 @@ proc quietly {script} {
 
 set lef   $handoff/lef/$level.lef
 set model $handoff/lib/${level}_$corner.lib
-foreach file [list $lef $model $out/wrapper.v $out/wrapper.sdc] {
+set early $handoff/lib/${level}_${corner}_early.lib
+foreach file [list $lef $model $early $out/wrapper.v $out/wrapper.sdc] {
     if {![file exists $file]} {
         fail "missing $file"
     }
@@ -49,7 +50,10 @@ quietly { read_lef $lef }
 foreach lib [lsort [glob build/lib/$corner/*.lib]] {
     read_liberty $lib
 }
-quietly { read_liberty $model }
+# The model serves the late paths and its early twin the early ones, as a
+# level above reads them.
+quietly { read_liberty -max $model }
+quietly { read_liberty -min $early }
 quietly { read_verilog $out/wrapper.v }
 quietly { link_design ${level}_wrapper }
 

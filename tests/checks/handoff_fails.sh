@@ -12,7 +12,7 @@ scratch=build/checks/test/handoff
 status=0
 
 for file in lib/${level}_SS.lib readback/model/$level/SS/ports.tsv readback/model/$level/SS/wrapper.v \
-        readback/flat/$level/func/SS/ports_nominal.tsv; do
+        readback/flat/$level/func/SS/ports_nominal_nocrpr.tsv; do
     [ -f "$handoff/$file" ] || { echo "handoff_fails: run make handoff first ($handoff/$file)"; exit 1; }
 done
 
@@ -94,9 +94,10 @@ ln -sf "$(realpath "$handoff/lib/${level}_SS.lib")" "$scratch/handoff/lib/${leve
 # ----------------------------------------------------------------------------
 # A model slack moved past the tolerance
 # ----------------------------------------------------------------------------
-# dm_valid's setup slack in the model becomes the flat figure plus the
+# dm_valid's setup slack in the model becomes the flat figure that the
+# comparison reads (without derates or the reconvergence credit) plus the
 # tolerance and 10 ps.
-"$python" - "$handoff/readback/flat/$level/func/SS/ports_nominal.tsv" "$handoff/readback/model/$level/SS/ports.tsv" \
+"$python" - "$handoff/readback/flat/$level/func/SS/ports_nominal_nocrpr.tsv" "$handoff/readback/model/$level/SS/ports.tsv" \
         "$scratch/readback/model/$level/SS/ports.tsv" <<'PYTHON' || { echo "handoff_fails: no setup slack on dm_valid"; exit 1; }
 import sys
 sys.path.insert(0, 'scripts')
@@ -113,4 +114,24 @@ with open(sys.argv[2]) as source, open(sys.argv[3], 'w') as spoilt:
 sys.exit(0 if changed == 1 else 1)
 PYTHON
 expect_failure slack "dm_valid's setup slack 10 ps past the tolerance" "model vs flat SS"
+
+# ----------------------------------------------------------------------------
+# An early model that is the late one
+# ----------------------------------------------------------------------------
+# The wrapper reads the late model in place of its early twin. Its outputs
+# then read the late clock-to-output arcs on hold paths, later than the
+# netlist's earliest path (20.8 ps later at SS on dm_chan[2] on the build of
+# 2026-12-21, 29.1 ps more hold slack than the flat run without the credit).
+rm -rf "$scratch/readback/model/$level/SS"
+cp -r "$handoff/readback/model/$level/SS" "$scratch/readback/model/$level/SS"
+ln -sf "$(realpath "$handoff/lib/${level}_SS.lib")" "$scratch/handoff/lib/${level}_SS_early.lib"
+log=$scratch/early_wrapper.log
+if ! LEVEL=$level CORNER=SS HANDOFF=$scratch/handoff OUT=$scratch/readback/model/$level/SS \
+        openroad -exit -no_init -threads "${THREADS:-4}" scripts/handoff_wrapper.tcl > "$log" 2>&1; then
+    echo "handoff_fails: the wrapper did not run with the late model as its early twin (see $log)"
+    status=1
+else
+    expect_failure early "the late model as its own early twin" "model vs flat SS"
+fi
+ln -sf "$(realpath "$handoff/lib/${level}_SS_early.lib")" "$scratch/handoff/lib/${level}_SS_early.lib"
 exit $status
