@@ -17,20 +17,16 @@ demodulators, and all four use the same views. The ports, packets and
 registers are specified in the Alabaster-DFE interface, and the design, its
 floorplan and its clocking in the Alabaster-DFE specification.
 
-The block is not signed off. The partition is: SIGNOFF PASS in the
-clean-checkout rebuild of 3bbc7d9, also under the release bars, and again on
-the same build at 1938e0e. The top of that rebuild was resumed at its routed
-ECO and signed off with the markers stage of 1938e0e (21:57 to 22:53 UTC on
-2026-12-21): hold in both modes, clock slew, port skew, levels, lvs and drc
-passed there, and the verdict was SIGNOFF FAIL on a floating M3 pad that the
-markers stage itself left (grid, routing, IR drop on VDD), on two pins over the
-signal slew limit at SS, and on pending rows of the checks that now pass.
-d675ffc, 96200b1 and cdb8763 mend those, and a sign-off of the mended
-database (23:07 to 00:17) says SIGNOFF PASS, 29 passed, with its record row
-written. No clean-checkout ``make signoff`` has yet built the top as it
-stands, so release 1.0 is not declared. The figures of the top below are those of the
-sign-off of 21:57 unless a row names another run, and the project checks ran
-on its outputs.
+Both levels say SIGNOFF PASS, and the project's checks pass on their outputs.
+The partition: in the clean-checkout rebuild of 3bbc7d9, also under the release
+bars, and again on the same build at 1938e0e. The top: 30 checks passed in the
+sign-off of 04:07 to 04:49 UTC on 2026-12-22, on the 3bbc7d9 rebuild resumed at
+its routed ECO, with the ECO redone at dcafd96 (crossing registers aligned on
+the routed extraction) and the markers stage after it. No clean-checkout
+``make signoff`` has yet built the top as it stands, so release 1.0 is not
+declared. The figures of the top below are those of that sign-off unless a row
+names another run, and the project checks and the hand-off views were built
+from its outputs.
 
 The outline below is the one built in the clean-checkout runs of acd65dc and
 3aa9d25, which gave the same partition size. Heights are measured from the
@@ -102,34 +98,38 @@ block port.
 Insertion delay is counted from the ``clk_f`` port, and its limits match the
 ADC retimer and demodulator trees on the same PLL. The figures below come from
 the project's clock tree check (``make checks``) and the top's sign-off of
-21:57 on 2026-12-21, on the resumed 3bbc7d9 build with the markers stage of
-1938e0e.
+04:07 on 2026-12-22, on the build described in section 1.
 
 =============================================  ===========  ==============  ==============  ==================
 Figure                                         Limit (ps)   SS (ps)         FF (ps)         Source
 =============================================  ===========  ==============  ==============  ==================
 insertion, clk_f, flat                         595          501.4           350.9           clock tree check
 insertion, clk_h, flat                         714          519.1           363.1           clock tree check
-insertion, clk_q, flat                         714          571.8           378.0           clock tree check
-latest top register, clk_f                     595          456.6           313.8           clock tree check
-latest top register, clk_q                     714          571.8           378.0           clock tree check
+insertion, clk_q, flat                         714          571.9           378.0           clock tree check
+latest top register, clk_f                     595          490.1           326.8           clock tree check
+latest top register, clk_q                     714          571.9           378.0           clock tree check
 partition ``clk_f`` pins                       300 planned  240.4 to 264.6  182.1 to 204.7  clock tree check
-mean arrival at the 19 clk_f port registers                 420.0           283.9           sign-off clocks
-worst clk_f port register from that mean       44.4         11.4            7.1             sign-off clocks
+mean arrival at the 19 clk_f port registers                 421.8           285.1           sign-off clocks
+worst clk_f port register from that mean       44.4         13.2            8.2             sign-off clocks
 skew per domain, clk_f, flat                   100          97.4            76.4            clock tree check
 skew per domain, clk_h, flat                   100          33.0            29.7            clock tree check
-skew per domain, clk_q, flat                   100          88.9            63.3            clock tree check
-skew at crossing registers, top and flat       100          115.1 (miss)    67.7 (top)      clock tree check
+skew per domain, clk_q, flat                   100          88.9            63.4            clock tree check
+skew per domain, clk_f, top                    100          86.1            52.3            clock tree check
+skew at crossing registers, top                100          81.8            51.3            clock tree check
+skew at crossing registers, flat               100          81.8            52.4            clock tree check
 =============================================  ===========  ==============  ==============  ==================
 
-The worst crossing is ``u_clocking.channel_hold_f[5]`` (clk_f) to
-``partition_reset[5]`` (clk_q): the tree stage aligned such pairs to 43.8 ps at
-SS on placement estimates, and the routed top reads 115.1 ps (section 8).
+The worst crossing is ``u_clocking.channel_hold_f[1]`` (clk_f) to
+``partition_reset[1]`` (clk_q). The tree stage aligns such pairs on placement
+estimates, which the routed tree did not keep (115.1 ps at SS on the build of
+2026-12-21); the routed ECO now measures them on the routed extraction and puts
+delay cells in front of the clk_f registers more than 85 ps behind their clk_q
+partner (13 cells on 10 registers in this build).
 
 The port budgets of section 4 count from the mean clock arrival at the block's
 port registers, not from the port. A partner's tree is therefore balanced to
-that mean, which was 420.0 ps after the ``clk_f`` port at SS and 283.9 ps at
-FF in the sign-off of 21:57. The hand-off gives the reference register's arrival at every corner
+that mean, which was 421.8 ps after the ``clk_f`` port at SS and 285.1 ps at
+FF in the sign-off of 04:07. The hand-off gives the reference register's arrival at every corner
 (section 7).
 
 2.2 Clock phase outputs
@@ -289,8 +289,8 @@ delay of 4,000 ps against it, and ``rst_n`` is bounded to 10,000 ps. The shift
 constraints assume that the functional ports hold still while the chains
 shift, so the chip keeps them steady in shift mode.
 
-The port slack on record is listed below, from the top's sign-off of 21:57 on
-2026-12-21 (resumed 3bbc7d9 build, markers stage of 1938e0e). The sign-off
+The port slack on record is listed below, from the top's sign-off of 04:07 on
+2026-12-22 (section 1). The sign-off
 reports inputs under its setup and hold items and outputs under items of their
 own, and no run record gives the slack of each port; the hand-off read-back
 writes it (section 7).
@@ -298,16 +298,16 @@ writes it (section 7).
 ========================  =====================================  ================================================
 Ports                     Check                                  Result
 ========================  =====================================  ================================================
-every output              output setup, both modes               pass; worst +41.7 ps at SS (``scan_out[34]``,
-                                                                 functional), +217.4 ps at FF
-every output              output hold, both modes                pass; worst +34.9 ps at FF (``q_phase_north``,
+every output              output setup, both modes               pass; worst +43.6 ps at SS (``scan_out[34]``,
+                                                                 functional), +219.5 ps at FF
+every output              output hold, both modes                pass; worst +35.1 ps at FF (``q_phase_north``,
                                                                  shift), ``dm_eob`` +43.5 ps at FF (functional)
 every input               setup and hold, both modes,            pass; hold over all endpoints +5.2 ps at FF
                           SS, TT and FF
 ``rst_n``                 recovery                               +830.9 ps at SS
-``scan_in``               setup, functional mode, flat timing    +36.8 ps at SS with the flat script of e0c0f9c,
-                                                                 which keeps the ports' multicycle (-99.5 ps
-                                                                 without it)
+``scan_in``               setup, functional mode, flat timing    +36.8 ps at SS (flat script of e0c0f9c, which
+                                                                 keeps the ports' multicycle; -99.5 ps without
+                                                                 it)
 ========================  =====================================  ================================================
 
 The ``scan_in`` paths end at the scan input of a chain's first flop, which
@@ -327,9 +327,9 @@ an estimate. The figures on record are listed below.
 Figure                                           Value                                Run
 ===============================================  ===================================  ===========================================
 one partition                                    10.33 mW                             clean-checkout rebuild of 3bbc7d9
-block, eight partitions and nine SRAMs           108.5 mW (estimate), of which        top's sign-off of 21:57 on 2026-12-21
+block, eight partitions and nine SRAMs           108.6 mW (estimate), of which        top's sign-off of 04:07 on 2026-12-22
                                                  104.1 mW partitions and SRAMs,
-                                                 2.9 mW clock, 1.2 mW leakage
+                                                 3.0 mW clock, 1.2 mW leakage
 each SRAM, nine in a block                       1.5 mW (assumed)                     top's limits
 ===============================================  ===================================  ===========================================
 
@@ -345,18 +345,19 @@ The figures on record are listed below.
 Level                              Limit   VDD                                  VSS
 =================================  ======  ===================================  ===================================
 partition                          1.0%    0.122% (0.851 mV)                    0.115% (0.803 mV)
-top, partitions loaded at M6       2.0%    1.336% (9.35 mV), sign-off of the    1.456% (10.2 mV), both sign-offs
-                                           mended stage (23:07)
-both levels                        3.0%    1.46%                                1.57%
+top, partitions loaded at M6       2.0%    1.408% (9.86 mV), sign-off of        1.470% (10.3 mV), sign-off of
+                                           04:07 on 2026-12-22                  04:07 on 2026-12-22
+both levels                        3.0%    1.53%                                1.59%
 =================================  ======  ===================================  ===================================
 
 No part of the 3% is set aside for the chip grid. The drop of the package, the
 bumps and any chip wiring ahead of the feed points comes on top of the block's.
-The figures above leave 1.54% (VDD) and 1.43% (VSS) of the block's 3% unused. That
+The figures above leave 1.47% (VDD) and 1.41% (VSS) of the block's 3% unused. That
 headroom is a result of these runs, not a budget, and it moves with every
 rebuild. The markers stage removes the grid's via stack from the M2 rail to
-the M5 strap where the last route's markers name a supply net (one stack in
-the runs above), and the IR-drop check judges the grid as built.
+the M5 strap where the last route's markers name a supply net (three stacks
+beside one another in the run above), and the IR-drop check judges the grid as
+built.
 
 6. Feed points
 ==============
@@ -402,7 +403,8 @@ Folder     Files                                                 Content
 =========  ====================================================  ===================================================================
 gds        ``LEVEL.gds``                                         layout of each level, the block with its eight partitions merged
 lef        ``LEVEL.lef``                                         abstract with signal pins, supply pins and obstructions
-lib        ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``  timing models at SS, TT and FF
+lib        ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``  timing models at SS, TT and FF, for late paths (``read_liberty -max``)
+lib        ``LEVEL_CORNER_early.lib``                            their early twins, for early paths (``read_liberty -min``)
 lib        ``LEVEL_CORNER.reference.tsv``                        early and late arrival of the budgets' reference registers
 netlist    ``LEVEL.v``                                           final netlists with the scan chains stitched
 scan       ``LEVEL.chains``                                      every chain's ports, length, inversion, lockup latches and flops
@@ -423,6 +425,17 @@ constraints do for its partitions. The arcs carry no derate, so the chip
 applies its 5% OCV to them. A model hides the register from which the budgets
 count, so the reference table gives that register's arrival at each corner.
 
+``write_timing_model`` gives an output one clock-to-output arc per edge, taken
+from the late arrival. Timed with that arc alone, a hold check at the output
+reads the block's output later than its earliest path does: 20.8 ps later at SS
+on ``dm_chan[2]`` on the build of 2026-12-21, which is optimistic. Each model
+therefore has an early twin, ``LEVEL_CORNER_early.lib``, the same library with
+each output's arcs moved down by the gap between its late and early arrival,
+measured in the session that writes the model (no derates, no driver on
+``clk_f``; up to 40.0 ps at SS on the block and 24.5 ps on the partition on that
+build). The chip reads the model with ``read_liberty -max`` and the twin with
+``read_liberty -min``.
+
 The standalone SDC names each budget's reference register (``-reference_pin``)
 and reads no project file. ASAP7 has one set of extraction rules, so one SPEF
 serves every corner, and it is compared with the sign-off's extraction. The kit
@@ -442,10 +455,22 @@ the level's LEF and Liberty model as a cell in a wrapper netlist under the
 hand-off SDC and fails on any warning while the views are read. The model's
 port slack must agree with the flat netlist's within 25 ps at every corner:
 outputs timed without derates on both sides, since the model's arcs carry
-none, and inputs with them, since its input checks carry them inside. The
-tolerance covers the early and late arrival of the budgets' reference
-register, which flat timing partly removes and a model cannot (up to 21.5 ps
-at SS on the block). The budgets of the hand-off
+none, and inputs with them, since its input checks carry them inside.
+
+Every budget counts from a reference register inside the level, whose clock
+shares the trunk with the port's own register (on the block, the clk_f trunk up
+to the clk_q gate). Flat timing takes back the pessimism of that shared trunk
+(clock reconvergence pessimism removal); a level above that times the model
+cannot, since the model hides both registers. The model is therefore compared
+with the flat slack without that credit, and the read-back reports the credit
+and the most by which the model reads more slack than the flat run with it. On
+the block of 2026-12-21 at SS the credit was 31.1 ps on every port with a
+reference register, and it alone set the model 40.4 ps apart from the flat run
+before this comparison; the model is that much pessimistic at those ports, and
+the chip may take the credit back only with the netlist. The 25 ps tolerance
+covers what still differs: the ``clk_f`` driver, which the flat run has and the
+model and its reference arrivals do not, and the slews that the model's tables
+interpolate. The budgets of the hand-off
 SDC must equal those of the Alabaster-DFE interface, section 2. ``rst_n`` is
 not compared, because its bound ignores clock latency, nor are the ``scan_in``
 ports, whose multicycle counts clk_f periods in a model and clk_q periods where
@@ -460,13 +485,42 @@ checks: on the routed levels of acd65dc at SS, the derates alone moved an
 input check by up to 31.3 ps in the partition and 54.2 ps in the block at
 50 ps of slew.
 
-The views of the build signed off at 21:57 (before the markers stage was
-mended) were written and read back by ``make handoff`` at e0c0f9c from 23:43
-UTC on 12 threads: GDS, LEF, netlists with the scan tables, SPEF (equal to the
-sign-off extraction at SS, TT and FF), SDC and Liberty of both levels all
-passed, and the partition's read-back passed with its model within 15.3, 10.4
-and 7.7 ps of flat timing at SS, TT and FF. The block's read-back failed: its model's port slack differed from flat timing by up to 40.4 ps at SS on ``tc_valid`` (setup), with 105 of 428 checks over the 25 ps tolerance at SS, 5 at TT (32.0 ps) and 1 at FF (25.8 ps), so the target exited non-zero (00:40 UTC). The views of the
-mended database, which the hand-off is for, have not been built.
+The views of the build signed off at 04:07 on 2026-12-22 (section 1) were
+written and read back by ``make handoff`` at 2caab43, from 04:07 to 05:08 UTC
+on 4 threads, beside that sign-off (the SPEF was compared with the extraction
+of the same database's first sign-off run, whose file differs from the second's
+only in its date line). Every view passed its own step: GDS (partition merged,
+8 instances at their DEF places), LEF, netlists and scan tables (partition 4
+chains, 5,718 flops; block 36 chains, 52,191 flops), SPEF equal to the
+sign-off extraction at SS, TT and FF, SDC, and Liberty with its early twin at
+every corner (output arcs moved down by up to 40.0, 28.9 and 22.0 ps on the
+block at SS, TT and FF, 24.5, 16.9 and 12.6 ps on the partition). Every port
+met its budget in the flat netlists in both modes. The read-back passed at
+both levels:
+
+==========  ======  ================================  ====================  =================================
+Level       Corner  Model against flat without the    Reconvergence credit  Most by which the model reads more
+                    credit (largest, 25 ps allowed)   (up to)               slack than the flat run
+==========  ======  ================================  ====================  =================================
+partition   SS      10.3 ps (``scan_out[2]`` hold)    16.0 ps               4.8 ps (``in_data[6]`` hold)
+partition   TT      7.3 ps                            11.2 ps               2.8 ps
+partition   FF      5.3 ps                            8.6 ps                1.5 ps
+block       SS      20.1 ps (``tc_valid`` hold)       31.1 ps               5.6 ps (``adc_data[8]`` hold)
+block       TT      14.3 ps (``tc_valid`` hold)       23.8 ps               3.4 ps
+block       FF      10.9 ps (``scan_out[32]`` hold)   20.1 ps               2.2 ps
+==========  ======  ================================  ====================  =================================
+
+``make test-handoff`` on these views rejects each spoilt input: a model
+without ``tc_valid`` (Liberty pins, and the wrapper does not link it), a model
+slack 10 ps past the tolerance (35.0 ps apart), and the late model read as its
+own early twin (29.1 ps apart on ``dm_chan[2]`` hold, 4 checks over 25 ps).
+
+The hand-off of the build signed off at 21:57 on 2026-12-21, at e0c0f9c, before
+the early twins and the comparison without the credit, passed the partition
+(15.3, 10.4 and 7.7 ps) and failed the block: up to 40.4 ps at SS on
+``tc_valid`` (setup), 105 of 428 checks over 25 ps at SS, 5 at TT, 1 at FF.
+The credit alone made the input misses, and the late arcs made the block's
+output hold up to 20.8 ps optimistic.
 
 An earlier run of the target went end to end on the routed levels of the clean-checkout run of acd65dc, with the
 scripts of the working tree before 1d15e6a's constraints were final (59 min 33 s
@@ -488,29 +542,23 @@ Those of the sign-off stand in its pending list (``signoff/pending``).
 ==========================  ==================================================  =======  ==================================================
 Item                        Figure                                              Limit    Run, and the step since
 ==========================  ==================================================  =======  ==================================================
-top sign-off                closed: SIGNOFF PASS (29 passed) on the mended                   d675ffc, 96200b1 and cdb8763 on the same ECO
-                            markers stage, 23:07 to 00:17 UTC; no pin over                   database; not yet a clean-checkout rebuild
-                            the slew limit (worst 0.2985 ns at SS), IR drop
-                            1.336% VDD and 1.456% VSS
-skew at crossing registers  115.1 ps at SS, top and flat (clk_f                 100 ps   clock tree check on the build of 21:57; 67.7 ps at
-                            ``channel_hold_f[5]`` to clk_q                               FF. The tree stage aligns these pairs to 43.8 ps
-                            ``partition_reset[5]``)                                      on placement estimates; the routed tree does not
-                                                                                         keep it
-top's record row            no row in ``runs/signoff.csv`` yet                           written with ``--record`` from the first top run
-                                                                                         that passes its other checks
 full rebuild                no clean-checkout ``make signoff`` has built the             the rebuild of 3bbc7d9 took 49 min for the
-                            top as it stands; the top above is the                       partition, 3 h 15 min for the top's detailed route
-                            rebuild of 3bbc7d9 resumed at its routed ECO                 and 1 h 49 min for its routed ECO
+                            top as it stands; the top above is the                       partition and 3 h 15 min for the top's detailed
+                            rebuild of 3bbc7d9 resumed at its routed ECO,                route; the routed ECO of dcafd96 took 1 h 46 min
+                            with the ECO redone at dcafd96
+release bars                ``signoff run --release`` has not run at the top             after the clean-checkout rebuild
 ==========================  ==================================================  =======  ==================================================
 
-Closed since the run of 3aa9d25, at the top's sign-off of 21:57: hold in both
-modes (-49.0 ps on 194 endpoints at FF, now +5.2 ps), clock slew at TT (242.6 ps
-on 40 pins, now 49.4 ps), the clk_f port register skew (``q_phase_east`` 73.3 ps
-from the mean against 44.4 ps, now 11.4 ps worst), levels, drc (0 violations)
-and lvs. In the project checks on the same outputs, the top-versus-flat
-comparison of review finding R1 passes (876 of 3,904 pin checks over 20 ps
-before, now none, largest 17.5 ps), and flat timing and the crossing report pass
-with the flat script of e0c0f9c (SS setup +36.8 ps, FF hold +5.2 ps). The
-``q_phase_east`` register drives the phase mark that the demodulator aligns to;
-its output hold is +54.8 ps at TT in shift mode and its port register skew
-passes at every corner.
+Closed since the run of 3aa9d25, at the top's sign-off of 04:07 on 2026-12-22:
+hold in both modes (-49.0 ps on 194 endpoints at FF, now +5.2 ps), clock slew
+at TT (242.6 ps on 40 pins, now 49.4 ps), the clk_f port register skew
+(``q_phase_east`` 73.3 ps from the mean against 44.4 ps, now 13.2 ps worst),
+signal slew, levels, drc (0 violations), lvs and the record. In the project
+checks on the same outputs: the skew at crossing registers (123.3 ps at SS in
+the run of 3aa9d25, 115.1 ps on the build of 2026-12-21, now 81.8 ps at SS and
+51.3 ps at FF, top and flat), the top-versus-flat comparison of review finding
+R1 (876 of 3,904 pin checks over 20 ps before, now none, largest 17.5 ps), flat
+timing and the crossing report (SS setup +36.8 ps, FF hold +5.2 ps), and the
+hand-off read-back of the block (section 7). The ``q_phase_east`` register
+drives the phase mark that the demodulator aligns to; its output hold is
++54.8 ps at TT in shift mode and its port register skew passes at every corner.

@@ -252,16 +252,94 @@ It ended at 00:17. Its figures equal those of the table above except: no pin ove
 21:19 in the same build. Both levels therefore say SIGNOFF PASS on this build; it is not a clean-checkout
 ``make signoff``, and release 1.0 is not declared.
 
-7. Still open
+7. Crossing ECO on a copy of the signed-off build (2026-12-22)
+==============================================================
+
+Project checks of the signed-off build. ``make -k -j1 checks CHECK_THREADS=3`` ran at e4079eb in a clone whose
+build folder is the one of the mended sign-off above (01:05 to 02:26 UTC): flat timing, the crossing report and
+R1 repeat the figures above (SS setup +36.8 ps, hold +7.6 ps; FF +170.1 ps and +5.2 ps; 76 pairs; 17.5 ps).
+Scan shift passes at both levels (partition 4 chains, 5,718 flops; top 36 chains, 52,191 flops), four-state at
+both levels on RTL and on the final netlists, the layout check at both levels (partition utilization 59.1%,
+SLVT share 0.5% and 0.1%) and the feed-point check (300 VDD and 275 VSS points). The clock tree check fails
+only on the skew at crossing registers at SS, 115.1 ps top and flat, as before.
+
+Crossing ECO. dcafd96 aligns the crossing registers in the routed ECO (``top_closure.rst``, section 11). Its
+build folder is a copy of the signed-off one, in a clone of dcafd96 (``make gds-alabaster_dfe``, from 01:17:38
+UTC, the same empty HOME and environment). make redid the partition's ECO, since ``flow/lib/eco.tcl`` changed,
+and its database came out byte for byte the same (checked before in a scratch copy), so no partition stage after
+it ran. At the top it redid the ECO stage (01:19 to 03:05: 13 crossing cells, 19 hold cells, detailed route
+1 h 39 min 41 s on 12 threads, 3 markers left against the VDD via stack), the markers stage (12 grid vias and
+pads removed, 0 markers left; 2 pins over the slew limit at SS, 1 driver swapped to SLVT, none over after), the
+final stage and the GDS (03:09:24).
+
+Sign-off. ``signoff run -j 12`` in the clone of dcafd96, from 03:09:29 to 04:06:
+
+.. code-block:: text
+
+   FAIL  levels (dfe_channel: no run of its own has judged this GDS), record (power_mw 25.913, recorded as
+         108.46)
+   SIGNOFF FAIL alabaster_dfe (not signed off): 28 passed; failed: levels, record
+
+Every other check passed, the crossings, slack, clocks, electrical, ir, routing, drc and lvs among them. make had
+written the partition's GDS again during ``make gds-alabaster_dfe`` (03:08:49), from its unchanged DEF, since the
+copied file was older than the DEF: the layout was the same, the bytes were not (the GDS carries its date), so no
+partition run had judged that file, and the partitions' power was left out of the top's (25.9 mW, of which the
+SRAMs 21.5 mW). The GDS that the partition's sign-off of 21:19 on 2026-12-21 judged was put back, the top's GDS
+was written again from it (04:07:24), and the sign-off ran again from 04:07:29 to 04:49:06:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, crossings, coverage, placement, equiv, gatesim, grid, parasitics,
+         electrical, slack, corners, power, mutants, rtl, macros, exceptions, constrained, clocks, sdc, lvs, ir,
+         routing, drc, levels, goals, record
+   SIGNOFF PASS alabaster_dfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+================================  ======================================================================
+Figure                            Top, sign-off 04:07 to 04:49 on 2026-12-22
+================================  ======================================================================
+setup slack                       +43.6 ps at SS (``scan_out[34]``), +154.9 ps TT, +170.2 ps FF
+hold slack, both modes            +7.8 ps SS, +9.2 ps TT, +5.2 ps FF (a scan link's ``SI`` pin)
+recovery                          +830.9 ps at SS (``rst_n``)
+clock slew at TT                  49.4 ps (limit 60), 0 of 6,450 pins over
+port skew at SS                   clk_f 13.2 ps (limit 44.4), clk_q 42.6 ps (limit 177.8), scan_clk 104.3 ps
+                                  (limit 500)
+mean clock arrival (SS)           clk_f 421.8 ps, clk_q 514.7 ps
+signal slew at SS                 0 pins over 0.32 ns, worst ``_21907_/A1`` 0.2986 ns
+power at the workload (TT)        108.6 mW, 104.1 mW of it the partitions and SRAMs
+static IR drop                    VDD 1.408% (9.86 mV), VSS 1.470% (10.3 mV), limit 2%
+drc                               0 violations (157,512 stock markers)
+lvs                               pass: 0 of 33,893 nets open
+router violations                 0
+record                            every figure within 2% of the top's row in ``runs/signoff.csv``
+                                  (power 108.56 against 108.46 mW, setup 43.6 against 41.7 ps)
+cells, utilization                17,510 logic cells, 32,701 placed; 72.9% of the core with the macros
+die                               502.848 x 264.400 um, 132,953 um2 (goal at most 135,100)
+================================  ======================================================================
+
+Project checks. ``make -k -j1 checks CHECK_THREADS=8`` ran at 2caab43 in a clone on the same build folder, on the
+outputs of the sign-off of 04:07, from 04:53:18 to 06:04:39, and exited 0: flat timing at SS setup +36.8 ps and
+hold +7.8 ps, at FF +170.2 ps and +5.2 ps; the crossing report (76 pairs, ``runs/crossing_report.rst`` is this
+run's); R1 (3,904 pin checks, largest difference 17.5 ps); the clock tree at both levels and flat at SS and FF,
+the skew at crossing registers 81.8 ps at SS and 51.3 ps at FF at the top (52.4 ps flat at FF); scan shift at
+both levels; four-state on the RTL and the final netlists of both levels; layout; feed points. A first clock
+tree check on the outputs of the sign-off of 03:09, whose netlist is the same file and whose extraction differs
+only in its date line, read the same figures (03:42 to 04:05).
+
+Hand-off views. ``make handoff HANDOFF_THREADS=4`` ran at 2caab43 in a clone on the same build folder, from
+04:07:33 to 05:08:07, beside the sign-off of 04:07; it compared the SPEF with the first sign-off run's extraction
+(``HANDOFF_SIGNOFF.alabaster_dfe``), which differs from the second's only in its date line. Every view was
+written and passed its own step, every port met its budget flat in both modes, and the read-back passed at both
+levels: model against flat timing without the reconvergence credit within 10.3, 7.3 and 5.3 ps (partition) and
+20.1, 14.3 and 10.9 ps (block) at SS, TT and FF, tolerance 25 ps (``doc/integration.rst``, section 7). ``make
+test-handoff`` then rejected each of its four spoilt inputs.
+
+8. Still open
 =============
 
 * A clean-checkout ``make signoff`` of the top as it stands: the top here is the rebuild of 3bbc7d9 resumed at
-  its routed ECO, with the markers stage after it. Such a rebuild takes over 5 hours (section 2 and above).
-* The skew at crossing registers at SS (115.1 ps, limit 100), in the project's clock tree check.
-* The scan shift, four-state, layout and feed-point checks on the routed levels of this build.
+  its routed ECO, with the ECO redone at dcafd96 and the markers stage after it. Such a rebuild takes over
+  5 hours (section 2 and above), and more now that the routed ECO always routes (1 h 46 min).
 * ``signoff run --release`` at the top.
-* The routed ECO's detailed route still visits the whole die three times (``top_closure.rst``, section 10).
-* ``make handoff`` at e0c0f9c on the build signed off at 21:57 (23:43 to 00:40): every view written, the
-  partition's read-back passed (model within 15.3, 10.4 and 7.7 ps of flat timing at SS, TT and FF), and the
-  block's failed: model against flat up to 40.4 ps at SS on ``tc_valid`` (setup), 105 of 428 checks over the
-  25 ps tolerance at SS, 5 at TT and 1 at FF. The views of the mended database were not built.
+* The routed ECO's detailed route visits the whole die in its first passes, and spent passes 6 to 24 (about
+  35 min) on three markers against one grid via stack that the markers stage then removes
+  (``top_closure.rst``, section 11).

@@ -354,13 +354,105 @@ Tries, each on a copy of the same build folder:
 The ECO's detailed route still visits the whole die three times: the "reroutes only the nets it touches" of
 the closure holds for the wires (every other net keeps its own), not for the router's time.
 
-11. Still open
+11. Crossing registers on the routed tree (third attempt)
+========================================================
+
+Cause
+-----
+
+The tree stage aligns the crossing registers on placement estimates (section 2), in a session with both corners
+loaded, and the routed top kept 115.1 ps at SS (limit 100) in the clock tree check of the build signed off on
+2026-12-21. A probe (``openroad``, one corner, the check's own measure: the midpoint of the early and late
+arrival at each register's clock pin) read the same pairs on the tree stage's database (``cts.odb``, placement
+estimates) and on the routed top (``final.spef``):
+
+=========================================================  ==============  =========  ============
+Pair (clk_f register to its clk_q partner), SS             Tree stage      Routed     Routed, clk_f
+                                                           (ps)            (ps)       side moved (ps)
+=========================================================  ==============  =========  ============
+``channel_hold_f[5]`` to ``partition_reset[5]``            77.6            115.2      -40.0
+``channel_hold_f[4]`` to ``partition_reset[4]``            66.0            100.2      -39.4
+``channel_hold_f[1]`` to ``partition_reset[1]``            76.5            97.7       -38.9
+``channel_hold_f[0]`` to ``partition_reset[0]``            68.9            93.9       -38.6
+``block_hold_f`` to ``reset``                              75.1            89.4       -29.4
+``channel_reset_capture[5]`` from ``channel_reset[5]``     63.2            102.6      -39.4
+=========================================================  ==============  =========  ============
+
+From the tree to the routed top the clk_f registers' latency fell by about 40 ps and their clk_q partners' by
+far less, so every pair named here grew by 14 to 39 ps. The tree stage's own figure (44.7 ps worst, on the late arrival
+with both corners loaded) reads these pairs about 33 ps lower than the check's measure. Three pairs were over
+100 ps routed: ``channel_hold_f[5]`` (115.2), ``channel_reset_capture[5]`` (102.6) and ``channel_hold_f[4]``
+(100.2). On a global route the figure could not be read: ``read_guides`` gives the guides no parasitics
+(``GRT-0008``).
+
+Fix
+---
+
+dcafd96 judges the skew where it is final, on the routed extraction. A session of the routed ECO stage after its
+extraction (``ECO_STEP=crossings``, ``flow/alabaster_dfe/crossings.tcl``, top only) finds every clk_f/clk_q pair
+as the clock tree check does and measures it as the check does, at SS with one corner loaded. Each clk_f
+register more than 85 ps behind its latest clk_q partner gets a ``BUFx12f_ASAP7_75t_L`` in front of its clock
+pin, one a round, measured after each round. The ECO's slack sessions and its repair session put the same cells
+in before they time or repair hold, so the hold tables and the hold repair see the clock as it will be routed,
+and the router routes the changed nets with the hold cells' nets. The target leaves 15 ps of the limit to the
+rerouted leaf nets. In a probe on the routed top one such cell added 13.9 ps at SS, and a second 15.4 ps; the
+other sinks of the leaf moved by 0.3 ps.
+
+Result
+------
+
+The ECO of the build folder copied from the one signed off on 2026-12-21 (``release_1_0.rst``, section 7), at
+dcafd96, chose 13 cells on 10 of the 17 clk_f registers; the hold ECO then put 19 delay cells on 19 nets (18
+before), and the router changed 28 nets.
+
+=================================================  ======  =================  =================  ===============
+Register                                           Cells   Before, SS (ps)    After, in the      Routed, after
+                                                                              session (ps)       (ps, SS)
+=================================================  ======  =================  =================  ===============
+``u_clocking.channel_hold_f[5]``                   2       113.9              84.4               77.6
+``u_clocking.channel_hold_f[4]``                   2       99.1               70.7               66.8
+``u_clocking.channel_hold_f[1]``                   1       96.6               81.2               81.8
+``u_clocking.channel_hold_f[0]``                   1       92.8               77.4               78.1
+``u_clocking.block_hold_f``                        1       88.6               73.2               71.4
+``u_spine.channel_reset_capture[5]``               2       101.5              70.9               69.3
+``u_spine.channel_reset_capture[1]``               1       96.9               83.8               78.3
+``u_spine.channel_reset_capture[4]``               1       95.0               79.7               78.4
+``u_spine.channel_reset_capture[0]``               1       87.4               72.2               72.6
+``u_spine.channel_reset_capture[6]``               1       87.5               72.1               72.5
+=================================================  ======  =================  =================  ===============
+
+The last column is the probe above on the new top's ``final.spef``; the worst pair routed is 81.8 ps at SS
+(``channel_hold_f[1]``), against 115.2 ps before. The project's clock tree check on that top's sign-off
+outputs reads the same: 81.8 ps at SS and 51.3 ps at FF at the top, 81.8 and 52.4 ps flat (limit 100), and the
+top passes every other skew and insertion figure; its clk_f skew grew from 52.6 to 86.1 ps at SS (limit 100),
+since the delayed registers are now the latest clk_f sinks (490.1 ps, limit 595). The top says SIGNOFF PASS on
+that build (``release_1_0.rst``, section 7).
+
+The ECO stage took 1 h 46 min (01:19 to 03:05 UTC on 2026-12-22), of which the detailed route 1 h 39 min 41 s
+on 12 threads:
+
+=====  ===========  ==========  ========================================================================
+Pass   Time         Violations  Note
+=====  ===========  ==========  ========================================================================
+0      24 min 33 s  485         incremental mode, every region of the die visited
+1      23 min 25 s  431
+2      9 min 58 s   432
+3      8 min 00 s   16
+4-5    1 min 43 s,  5, 5
+       54 s
+6-24   27 s to      3           the three markers against the VDD via stack at (228.372, 123.93 to
+       6 min 06 s               125.01) um, which the markers stage then removes
+=====  ===========  ==========  ========================================================================
+
+Passes 6 to 24 (about 35 min) work on three markers against the grid's via stack at the memory interface's
+staging inverters, the same place as section 10, which the router cannot move and the markers stage removes
+after it (12 vias and pads). Since the crossing cells are always there, this ECO always routes: the stage now
+costs its full detailed route in every build.
+
+12. Still open
 ==============
 
-* None of these fixes has been through a full rebuild and sign-off. The trial top was not finished or signed
-  off.
-* The five FIFO entries that miss hold by up to 4.9 ps at FF after routing, and the eleven clock pins over
-  60 ps at TT.
-* The hold stage with the committed three-class margins has run only as far as its repair session.
-* The crossing-register skew on a routed top, and at FF.
-* The top's drc, levels and record.
+* A full clean-checkout rebuild with every fix above. The build signed off on 2026-12-22 (``release_1_0.rst``,
+  section 7) is the clean-checkout rebuild of 3bbc7d9 resumed at its routed ECO, with the ECO redone at dcafd96.
+* The routed ECO always routes now, and its router's first passes visit the whole die; the grid via stack at
+  the memory interface's staging inverters costs both detailed routes their last passes (sections 10 and 11).

@@ -118,13 +118,18 @@ expect_failure slack "dm_valid's setup slack 10 ps past the tolerance" "model vs
 # ----------------------------------------------------------------------------
 # An early model that is the late one
 # ----------------------------------------------------------------------------
-# The wrapper reads the late model in place of its early twin. Its outputs
-# then read the late clock-to-output arcs on hold paths, later than the
-# netlist's earliest path (20.8 ps later at SS on dm_chan[2] on the build of
-# 2026-12-21, 29.1 ps more hold slack than the flat run without the credit).
+# The wrapper reads the late model, under the early twin's library name, in
+# place of the twin. Its outputs then read the late clock-to-output arcs on
+# hold paths, later than the netlist's earliest path (20.8 ps later at SS on
+# dm_chan[2] on the build of 2026-12-21, 29.1 ps more hold slack than the
+# flat run without the credit).
 rm -rf "$scratch/readback/model/$level/SS"
 cp -r "$handoff/readback/model/$level/SS" "$scratch/readback/model/$level/SS"
-ln -sf "$(realpath "$handoff/lib/${level}_SS.lib")" "$scratch/handoff/lib/${level}_SS_early.lib"
+rm -f "$scratch/handoff/lib/${level}_SS_early.lib"
+sed "1s/^library (${level}_SS) {/library (${level}_SS_early) {/" "$handoff/lib/${level}_SS.lib" \
+    > "$scratch/handoff/lib/${level}_SS_early.lib"
+grep -q "^library (${level}_SS_early) {" "$scratch/handoff/lib/${level}_SS_early.lib" \
+    || { echo "handoff_fails: the late model's library was not renamed"; exit 1; }
 log=$scratch/early_wrapper.log
 if ! LEVEL=$level CORNER=SS HANDOFF=$scratch/handoff OUT=$scratch/readback/model/$level/SS \
         openroad -exit -no_init -threads "${THREADS:-4}" scripts/handoff_wrapper.tcl > "$log" 2>&1; then
@@ -133,5 +138,6 @@ if ! LEVEL=$level CORNER=SS HANDOFF=$scratch/handoff OUT=$scratch/readback/model
 else
     expect_failure early "the late model as its own early twin" "model vs flat SS"
 fi
-ln -sf "$(realpath "$handoff/lib/${level}_SS_early.lib")" "$scratch/handoff/lib/${level}_SS_early.lib"
+rm -f "$scratch/handoff/lib/${level}_SS_early.lib"
+ln -s "$(realpath "$handoff/lib/${level}_SS_early.lib")" "$scratch/handoff/lib/${level}_SS_early.lib"
 exit $status

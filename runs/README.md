@@ -1,7 +1,7 @@
 # Runs
 
 Each row is one run of the flow or of the sign-off command that decided something. The record named in the
-last column gives the tool's lines, the diagnosis and the fix. Times are UTC on 2026-12-20, or on 2026-12-21 where the row says so. Slack is at SS
+last column gives the tool's lines, the diagnosis and the fix. Times are UTC on 2026-12-20, or on the day that the row names. Slack is at SS
 (0.63 V, 100 C) with ideal clocks unless the stage is after the clock tree; "n/r" means the stage was not
 reached by that run.
 
@@ -61,3 +61,10 @@ reached by that run.
 | mended markers stage and sign-off (23:07 to 00:17, 2026-12-21/22) | d675ffc and 96200b1 (stage), cdb8763 (pending), on a copy of the resumed 3bbc7d9 build, `signoff run --record`, 12 threads | alabaster_dfe | markers stage, final, GDS; sign-off SIGNOFF PASS (29 passed), record written | +41.7 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 6 |
 | hand-off views (from 23:43, 2026-12-21) | e0c0f9c on the build signed off at 21:57, 12 threads | both | every view written; partition read-back pass (model within 15.3 ps of flat at SS); block read-back FAIL (model vs flat up to 40.4 ps at SS, 105 of 428 checks over 25 ps), exit non-zero at 00:40 | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 6 |
 | CI (00:17 to 00:38, 2026-12-22) | 047cc7f, clean clone, empty HOME, `.ci/run` beside the hand-off run | both | CI, exit 0 in 20 min 2 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| project checks of the signed-off build (01:05 to 02:26, 2026-12-22) | e4079eb on the build signed off at 00:17, 3 threads | both | every check passes but the clock tree (skew at crossing registers 115.1 ps at SS); scan shift, four-state, layout and feed points pass | +36.8 (flat, SS) | 0 | +5.2 (flat, FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
+| crossing ECO (01:17 to 03:09, 2026-12-22) | dcafd96 on a copy of the build signed off at 00:17, `make gds-alabaster_dfe`, 12 threads | alabaster_dfe | ECO with 13 crossing cells and 19 hold cells, detailed route 1 h 39 min (3 markers at the VDD via stack), markers stage, final, GDS | n/r | n/r | n/r | 0 | 3 markers, removed by the markers stage | 72.9% | [top_closure](top_closure.rst), section 11 |
+| sign-off of the crossing ECO (03:09 to 04:06, 2026-12-22) | dcafd96, 12 threads | alabaster_dfe | SIGNOFF FAIL on levels and record only: the partition's GDS rewritten by make (same layout, new bytes), partitions' power left out | +43.6 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 7 |
+| clock tree check (03:43 to 04:05, 2026-12-22) | dcafd96 on the outputs of that sign-off, 3 threads | both | pass at both levels and flat, SS and FF; crossing registers 81.8 ps at SS, 51.3 ps at FF | n/r | n/r | n/r | n/r | n/r | n/r | [top_closure](top_closure.rst), section 11 |
+| sign-off with the judged partition GDS (04:07 to 04:49, 2026-12-22) | dcafd96, 12 threads | alabaster_dfe | **SIGNOFF PASS, 30 passed**, record within 2% | +43.6 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 7 |
+| hand-off views (04:07 to 05:08, 2026-12-22) | 2caab43 on the same build, 4 threads | both | every view written, read-back pass at both levels (block model within 20.1 ps of flat without the credit at SS); `make test-handoff` rejects all four spoilt inputs | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
+| project checks (04:53 to 06:04, 2026-12-22) | 2caab43 on the outputs of the sign-off of 04:07, 8 threads | both | all pass, exit 0: flat timing, crossing report, R1, clock tree (crossing registers 81.8 ps at SS), scan shift, four-state, layout, feed points | +36.8 (flat, SS) | 0 | +5.2 (flat, FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
