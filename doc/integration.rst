@@ -20,7 +20,8 @@ floorplan and its clocking in the Alabaster-DFE specification.
 Both levels say SIGNOFF PASS, and the project's checks pass on their outputs.
 The partition: in the clean-checkout rebuild of 3bbc7d9, also under the release
 bars, and again on the same build at 1938e0e. The top: 30 checks passed in the
-sign-off of 04:07 to 04:49 UTC on 2026-12-22, on the 3bbc7d9 rebuild resumed at
+sign-off of 04:07 to 04:49 UTC on 2026-12-22, and again under the release bars
+(05:09 to 06:12), on the 3bbc7d9 rebuild resumed at
 its routed ECO, with the ECO redone at dcafd96 (crossing registers aligned on
 the routed extraction) and the markers stage after it. No clean-checkout
 ``make signoff`` has yet built the top as it stands, so release 1.0 is not
@@ -546,7 +547,7 @@ full rebuild                no clean-checkout ``make signoff`` has built the    
                             top as it stands; the top above is the                       partition and 3 h 15 min for the top's detailed
                             rebuild of 3bbc7d9 resumed at its routed ECO,                route; the routed ECO of dcafd96 took 1 h 46 min
                             with the ECO redone at dcafd96
-release bars                ``signoff run --release`` has not run at the top             after the clean-checkout rebuild
+release bars                pass at the top on this build (05:09 to 06:12 UTC)           to run again on the clean-checkout rebuild
 ==========================  ==================================================  =======  ==================================================
 
 Closed since the run of 3aa9d25, at the top's sign-off of 04:07 on 2026-12-22:

@@ -325,6 +325,10 @@ both levels; four-state on the RTL and the final netlists of both levels; layout
 tree check on the outputs of the sign-off of 03:09, whose netlist is the same file and whose extraction differs
 only in its date line, read the same figures (03:42 to 04:05).
 
+Release bars. ``signoff run -j 6 --release`` on the same build, into a folder of its own
+(``build/signoff/alabaster_dfe_release``), from 05:09:54 to 06:12:55: SIGNOFF PASS alabaster_dfe, 30 passed, with
+the release bars (``"release": true`` in its report, no check left out).
+
 Hand-off views. ``make handoff HANDOFF_THREADS=4`` ran at 2caab43 in a clone on the same build folder, from
 04:07:33 to 05:08:07, beside the sign-off of 04:07; it compared the SPEF with the first sign-off run's extraction
 (``HANDOFF_SIGNOFF.alabaster_dfe``), which differs from the second's only in its date line. Every view was
@@ -339,7 +343,8 @@ test-handoff`` then rejected each of its four spoilt inputs.
 * A clean-checkout ``make signoff`` of the top as it stands: the top here is the rebuild of 3bbc7d9 resumed at
   its routed ECO, with the ECO redone at dcafd96 and the markers stage after it. Such a rebuild takes over
   5 hours (section 2 and above), and more now that the routed ECO always routes (1 h 46 min).
-* ``signoff run --release`` at the top.
+* ``signoff run --release`` at both levels on that rebuild (it passes at the top on the build above, and at the
+  partition on the rebuild of 3bbc7d9).
 * The routed ECO's detailed route visits the whole die in its first passes, and spent passes 6 to 24 (about
   35 min) on three markers against one grid via stack that the markers stage then removes
   (``top_closure.rst``, section 11).

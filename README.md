@@ -10,10 +10,10 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 
 ## Status
 
-**Both levels say SIGNOFF PASS on the build below, and the project's checks pass on its outputs; release 1.0 is not declared, because no clean-checkout `make signoff` has yet built the top as it stands.**
+**Both levels say SIGNOFF PASS on the build below, also under `signoff run --release`, and the project's checks and the hand-off read-back pass on its outputs; release 1.0 is not declared, because no clean-checkout `make signoff` has yet built the top as it stands.**
 
 * Partition `dfe_channel`: **SIGNOFF PASS** (28 checks passed) in the clean-checkout rebuild of 3bbc7d9, and again under `signoff run --release`; its sign-off repeated on the same build at 1938e0e says SIGNOFF PASS with the same figures (`runs/release_1_0.rst`). The top's levels check reads that run.
-* Top `alabaster_dfe`: **SIGNOFF PASS alabaster_dfe: 30 passed** (04:07 to 04:49 UTC on 2026-12-22, 12 threads, `runs/release_1_0.rst`, section 7), with the record check within 2% of the top's row in `runs/signoff.csv`. The build is the 3bbc7d9 rebuild resumed at its routed ECO, in a copy of the folder signed off on 2026-12-21, with the ECO redone at dcafd96: the ECO now also aligns the crossing registers on the routed extraction (13 delay cells on clock pins), which brings the skew at crossing registers at SS from 115.1 ps to 81.8 ps (limit 100). A first sign-off of this build (03:09 to 04:06) failed only levels and record: make had rewritten the partition's GDS from its unchanged DEF (new bytes, same layout), so no partition run had judged that file and the partitions' power was left out (25.9 mW). The judged GDS was put back, the top's GDS rebuilt from it, and the sign-off above run again.
+* Top `alabaster_dfe`: **SIGNOFF PASS alabaster_dfe: 30 passed** (04:07 to 04:49 UTC on 2026-12-22, 12 threads, `runs/release_1_0.rst`, section 7), with the record check within 2% of the top's row in `runs/signoff.csv`. The build is the 3bbc7d9 rebuild resumed at its routed ECO, in a copy of the folder signed off on 2026-12-21, with the ECO redone at dcafd96: the ECO now also aligns the crossing registers on the routed extraction (13 delay cells on clock pins), which brings the skew at crossing registers at SS from 115.1 ps to 81.8 ps (limit 100). A first sign-off of this build (03:09 to 04:06) failed only levels and record: make had rewritten the partition's GDS from its unchanged DEF (new bytes, same layout), so no partition run had judged that file and the partitions' power was left out (25.9 mW). The judged GDS was put back, the top's GDS rebuilt from it, and the sign-off above run again. `signoff run --release` on the same build (05:09 to 06:12, 6 threads, its own folder) says SIGNOFF PASS alabaster_dfe, 30 passed, with the release bars.
 * This is not a clean-checkout `make signoff`: the top's stages through the detailed route come from the clean-checkout run of 3bbc7d9. A full rebuild takes over 5 hours (partition 49 min, top detailed route 3 h 15 min, routed ECO 1 h 46 min).
 
 ## Targets and results
@@ -65,7 +65,7 @@ Closed at sign-off on the top (before, from the sign-off of 3aa9d25): hold in bo
 Open, each in `signoff/pending` or below with its figure:
 
 * A clean-checkout `make signoff` of the flow as it stands: the top here is the 3bbc7d9 rebuild resumed at its routed ECO. A full rebuild takes over 5 hours; the routed ECO's detailed router visits the whole die in its first passes and spends about 35 min on three markers against one grid via stack that the markers stage then removes (1 h 46 min for the stage).
-* `signoff run --release` at the top, and release 1.0.
+* Release 1.0, after the clean-checkout rebuild and `signoff run --release` at both levels on it (the release bars pass at both levels on the builds above).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:140` survives in some runs; the mutants check passes at 95%.
 
 ## Hand-off views

@@ -67,4 +67,5 @@ reached by that run.
 | clock tree check (03:43 to 04:05, 2026-12-22) | dcafd96 on the outputs of that sign-off, 3 threads | both | pass at both levels and flat, SS and FF; crossing registers 81.8 ps at SS, 51.3 ps at FF | n/r | n/r | n/r | n/r | n/r | n/r | [top_closure](top_closure.rst), section 11 |
 | sign-off with the judged partition GDS (04:07 to 04:49, 2026-12-22) | dcafd96, 12 threads | alabaster_dfe | **SIGNOFF PASS, 30 passed**, record within 2% | +43.6 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 7 |
 | hand-off views (04:07 to 05:08, 2026-12-22) | 2caab43 on the same build, 4 threads | both | every view written, read-back pass at both levels (block model within 20.1 ps of flat without the credit at SS); `make test-handoff` rejects all four spoilt inputs | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
+| sign-off with the release bars (05:09 to 06:12, 2026-12-22) | dcafd96, `signoff run --release`, 6 threads, own folder | alabaster_dfe | **SIGNOFF PASS, 30 passed**, release bars | +43.6 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 7 |
 | project checks (04:53 to 06:04, 2026-12-22) | 2caab43 on the outputs of the sign-off of 04:07, 8 threads | both | all pass, exit 0: flat timing, crossing report, R1, clock tree (crossing registers 81.8 ps at SS), scan shift, four-state, layout, feed points | +36.8 (flat, SS) | 0 | +5.2 (flat, FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
