@@ -69,3 +69,5 @@ reached by that run.
 | hand-off views (04:07 to 05:08, 2026-12-22) | 2caab43 on the same build, 4 threads | both | every view written, read-back pass at both levels (block model within 20.1 ps of flat without the credit at SS); `make test-handoff` rejects all four spoilt inputs | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
 | sign-off with the release bars (05:09 to 06:12, 2026-12-22) | dcafd96, `signoff run --release`, 6 threads, own folder | alabaster_dfe | **SIGNOFF PASS, 30 passed**, release bars | +43.6 | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations; drc pass | 72.9% | [release_1_0](release_1_0.rst), section 7 |
 | project checks (04:53 to 06:04, 2026-12-22) | 2caab43 on the outputs of the sign-off of 04:07, 8 threads | both | all pass, exit 0: flat timing, crossing report, R1, clock tree (crossing registers 81.8 ps at SS), scan shift, four-state, layout, feed points | +36.8 (flat, SS) | 0 | +5.2 (flat, FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 7 |
+| CI (06:06 to 06:29, 2026-12-22) | 31544ab, clean clone, empty HOME, `.ci/run` | both | CI, exit 0 in 22 min 17 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| CI (06:17 to 06:38, 2026-12-22) | ce478ad, clean clone, empty HOME, `.ci/run` beside the run above | both | CI, exit 0 in 20 min 40 s | n/r | n/r | n/r | n/r | n/r | n/r | |
