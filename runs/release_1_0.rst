@@ -1,6 +1,10 @@
-==============================================
-Release 1.0: clean-checkout rebuild of 3bbc7d9
-==============================================
+=================================
+Release 1.0: clean-checkout runs
+=================================
+
+Sections 1 to 7 record the clean-checkout rebuild of 3bbc7d9 and the builds resumed from its folder, whose
+top was signed off at 04:07 UTC on 2026-12-22; section 8 the clean-checkout run of cd5a831; sections 9 and 10
+the runs after the routed ECO's fix for ``DRT-1231``.
 
 1. Run
 ======
@@ -475,14 +479,30 @@ message: the first session wrote the flop's name to ``eco_shift.txt`` and exited
 second, with the name already listed, stopped with ``ECO shift: ... has no access point after its instance was
 moved`` (status 1). It has not yet run against the router itself, nor through the Makefile's loop.
 
-9. Still open
-=============
+9. Clean-checkout run of 2ceab05 (not finished)
+===============================================
 
-* A clean-checkout ``make signoff`` of the top as it stands: the top here is the rebuild of 3bbc7d9 resumed at
-  its routed ECO, with the ECO redone at dcafd96 and the markers stage after it. Such a rebuild takes over
-  5 hours (section 2 and above), and more now that the routed ECO always routes (1 h 46 min).
-* ``signoff run --release`` at both levels on that rebuild (it passes at the top on the build above, and at the
-  partition on the rebuild of 3bbc7d9).
-* The routed ECO's detailed route visits the whole die in its first passes, and spent passes 6 to 24 (about
-  35 min) on three markers against one grid via stack that the markers stage then removes
-  (``top_closure.rst``, section 11).
+A clean checkout of 2ceab05 (the ECO's fix, af9ed72, with records after it) started ``make -j2 signoff`` at
+22:46:44 UTC on 2026-12-22, in the same environment as section 8. The work period ended about 20 minutes in,
+during synthesis, and ended the run. Its clone did not survive, so it was not resumed; nothing of it is used.
+
+10. Clean-checkout run of e208740
+=================================
+
+``make -j2 signoff`` on a clean clone of e208740 (main's head, 2ceab05 with two records changed) in an empty
+build folder, from 23:18:40 UTC on 2026-12-22. The clone and its build folder both lie under ``/var/cache``, so
+that a later work period can resume the same make in the same folder; the clone's parent folder holds a link
+to the specification's lock folder, so sign-off's lock check applies (``signoff lock`` there: LOCK PASS). The
+environment is ``env -i`` with ``PATH``, ``HOME`` (an empty folder), ``PYTHON_EXE``, ``FLOW_HOME`` and
+``PDK_ROOT``, at ``nice 5``; the threads are the Makefile's (partition flow 14, its sign-off 3, top flow 12,
+top sign-off 12, project checks 3, hand-off views 12). The machine is the one that ran section 8 (up since
+17:07 UTC).
+
+11. Still open
+==============
+
+* Release 1.0: the run of section 10 has to pass at both levels, with the project checks and the hand-off
+  read-back, and ``signoff run --release`` at both levels on its build.
+* The routed ECO's detailed route visits the whole die in its first passes. In the build of section 7 it spent
+  passes 6 to 24 (about 35 min) on three markers against one grid via stack that the markers stage then removed
+  (``top_closure.rst``, section 11); in the trial of section 8.3 it had no such tail (five passes).

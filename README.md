@@ -10,13 +10,11 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 
 ## Status
 
-**Both levels say SIGNOFF PASS on the build below, also under `signoff run --release`, and the project's checks and the hand-off read-back pass on its outputs. Release 1.0 is not declared: the clean-checkout `make -j2 signoff` of cd5a831 (2026-12-22, 17:11 to 21:08 UTC) passed the partition, also under `signoff run --release`, but stopped in the top's routed ECO with `DRT-1231`, so it built no top to sign off (`runs/release_1_0.rst`, section 8).**
+**Release 1.0 is not declared yet.** It is one clean-checkout `make -j2 signoff` of one commit, with SIGNOFF PASS at both levels, the project checks and the hand-off read-back passing in that run, and `signoff run --release` passing at both levels on its build.
 
-* Clean-checkout run of cd5a831: partition SIGNOFF PASS, 28 passed (18:07 to 18:35, 3 threads, lock checked), with the same figures as below to the last digit, and SIGNOFF PASS under `signoff run --release` (18:44 to 19:18). The top's flow ran from 18:09 through its detailed route (8 passes to 0 violations in 1 h 28 min, where 3bbc7d9 took 24 passes and 3 h 15 min); its routed ECO (3 crossing cells, 31 hold cells) then stopped in its router's first pass with `DRT-1231`: the SE pin of the scan flop `u_arbiter.channel[5].u_fifo.entry[1][60]` was set up in a worker box that holds none of its access points (its M2 shape reaches 5 nm across a worker edge). It repeats with the same inputs. The ECO stage now lists such a pin's instance, moves it by one placement site and routes again (`flow/lib/eco.tcl`); on a copy of the run's build folder, with the flop moved 0.054 um west, the ECO's route reached 0 violations after five passes (55 min on 12 threads). No full run has been through the fix yet. The top's sign-off, checks and hand-off views of that run did not run. From the hold stage on, that run's top differs from the run of 5d1f3b3 (11:21 to 11:35 on 2026-12-22) on the same flow files (3,534 hold delay cells against 3,768), for a reason not analysed.
-
-* Partition `dfe_channel`: **SIGNOFF PASS** (28 checks passed) in the clean-checkout rebuild of 3bbc7d9, and again under `signoff run --release`; its sign-off repeated on the same build at 1938e0e says SIGNOFF PASS with the same figures (`runs/release_1_0.rst`). The top's levels check reads that run.
-* Top `alabaster_dfe`: **SIGNOFF PASS alabaster_dfe: 30 passed** (04:07 to 04:49 UTC on 2026-12-22, 12 threads, `runs/release_1_0.rst`, section 7), with the record check within 2% of the top's row in `runs/signoff.csv`. The build is the 3bbc7d9 rebuild resumed at its routed ECO, in a copy of the folder signed off on 2026-12-21, with the ECO redone at dcafd96: the ECO now also aligns the crossing registers on the routed extraction (13 delay cells on clock pins), which brings the skew at crossing registers at SS from 115.1 ps to 81.8 ps (limit 100). A first sign-off of this build (03:09 to 04:06) failed only levels and record: make had rewritten the partition's GDS from its unchanged DEF (new bytes, same layout), so no partition run had judged that file and the partitions' power was left out (25.9 mW). The judged GDS was put back, the top's GDS rebuilt from it, and the sign-off above run again. `signoff run --release` on the same build (05:09 to 06:12, 6 threads, its own folder) says SIGNOFF PASS alabaster_dfe, 30 passed, with the release bars.
-* This is not a clean-checkout `make signoff`: the top's stages through the detailed route come from the clean-checkout run of 3bbc7d9. A full rebuild takes over 5 hours (partition 49 min, top detailed route 3 h 15 min, routed ECO 1 h 46 min).
+* Release run: a clean checkout of e208740 in an empty build folder, `make -j2 signoff` from 23:18:40 UTC on 2026-12-22, at the Makefile's thread counts (`runs/release_1_0.rst`, section 10). It takes about 8 hours, so it runs over two work periods, resumed in the same folder on the same commit.
+* Last verdicts, on the build signed off at 04:07 UTC on 2026-12-22 (not a clean-checkout rebuild: the top's stages through the detailed route came from the rebuild of 3bbc7d9, with the routed ECO redone at dcafd96): partition **SIGNOFF PASS, 28 passed**, top **SIGNOFF PASS, 30 passed**, both also under `signoff run --release`; `make checks` and the hand-off read-back pass on its outputs. The tables below are from that build.
+* The previous clean-checkout attempt (cd5a831) passed the partition, also under the release bars, and stopped in the top's routed ECO with `DRT-1231`; the ECO stage now moves such a pin's instance by one site and routes again (`runs/release_1_0.rst`, sections 8 and 9). Earlier builds and attempts are in the same record.
 
 ## Targets and results
 
@@ -62,14 +60,14 @@ The project's own checks (`make checks`) on the outputs of the same build:
 
 ## What is closed and what is open
 
-Closed at sign-off on the top (before, from the sign-off of 3aa9d25): hold in both modes (-49.0 ps on 194 endpoints at FF, now +5.2 ps), clock slew at TT (242.6 ps on 40 pins, now 49.4 ps), the clk_f port skew at `q_phase_east` (73.3 ps against 44.4, now 13.2 ps worst), levels, and the partition-pin comparison of review finding R1 (876 of 3,904 pins over 20 ps, now none). Closed in the project checks on this build: the skew at crossing registers (123.3 ps at SS in the run of 3aa9d25, 115.1 ps on the build of 2026-12-21, now 81.8 ps at SS and 51.3 ps at FF, top and flat).
+Closed on the top against the sign-off of 3aa9d25 (its figures then, in brackets): hold in both modes (-49.0 ps on 194 endpoints at FF), clock slew at TT (242.6 ps on 40 pins), the clk_f port skew at `q_phase_east` (73.3 ps against 44.4), levels, the partition-pin comparison of review finding R1 (876 of 3,904 pins over 20 ps), and, in the project checks, the skew at crossing registers (123.3 ps at SS). The path to each is in `runs/release_1_0.rst` and the records it names.
 
 Open, each in `signoff/pending` or below with its figure:
 
-* The routed ECO's stop with `DRT-1231` in the clean-checkout run of cd5a831 (`runs/release_1_0.rst`, section 8), then a clean-checkout `make signoff` that passes. Before that run: a clean-checkout `make signoff` of the flow as it stands: the top here is the 3bbc7d9 rebuild resumed at its routed ECO. A full rebuild takes over 5 hours; the routed ECO's detailed router visits the whole die in its first passes and spends about 35 min on three markers against one grid via stack that the markers stage then removes (1 h 46 min for the stage). On the machine of 2026-12-22 the partition's flow of 5d1f3b3 took 26 min 36 s (49 min before) and passed sign-off with the same figures; the top's cells there stand at 92 to 99% density in a 16 by 27 um block in front of the coefficient store's pin edge, where those markers lie, and from the fourth pass of a probe route on, every marker of the top's detailed route lies in that channel (`runs/band_hot_spot.rst`).
-* Release 1.0, after the clean-checkout rebuild and `signoff run --release` at both levels on it (the release bars pass at both levels on the builds above).
+* Release 1.0 (`signoff/pending`, `release`): the release run above has to pass. The routed ECO's one-site move for `DRT-1231` has run on a copy of a build folder (the route then reached 0 violations in five passes, 55 min on 12 threads), not yet through a full run.
 * Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 and M4 pads) where the last route's markers name VDD. In the signed-off build that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). Its sign-off IR check judged the grid as built (VDD 1.408% for the whole top); the drop at the spot itself was not read, and that build is gone (`doc/integration.rst`, section 5.1).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:140` survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
+* The memories' clock arrival: before repair the coefficient store misses hold by up to 63.9 ps at FF (228 of its 264 input pins), and hold repair grows the cells in its inputs' fan-in cone from 251 to 1,856, in the channel in front of its pin edge (`runs/sram_clock_arrival.rst`, clean-checkout run of cd5a831). Sign-off passes with it; it is the next job after 1.0.
 
 ## Hand-off views
 
