@@ -384,7 +384,7 @@ hand-off views                                                                  
 
 The project checks began at 20:30:57 and the hand-off views ran from 21:08:30 to 21:08:36; the table's
 "not found" for their ends is the script reading a run that failed. The partition's detailed route took
-29 min 58 s here against 12 min 53 s on the same machine in the run of 5d1f3b3 that morning: CI ran beside it at nice 19
+29 min 58 s here against 12 min 53 s in the run of 5d1f3b3 that morning, on the machine before this one: CI ran beside it at nice 19
 from 17:35 to 18:09, with probes of two threads.
 
 8.1 Partition
@@ -408,10 +408,10 @@ Stage                                  Result (flow's own reports)
 =====================================  ===========================================================================
 placement and scan stitching           19,940 cells, as in 3bbc7d9
 clock tree and repair                  clk_f +177.2 ps, clk_q +78.9 ps, as in 3bbc7d9
-global route and its repair            72.7% utilization; ``DPL-0036`` on one repeater, placed by the retry
-                                       with an 80 um window, as in 3bbc7d9
-hold and clock-pin slew on the global  clock nets over 60 ps at SS: 8 (worst 194.0 ps), then 2 and 1 (63.4 ps)
-route                                  after three rounds; 3,534 delay cells on 3,447 nets, none short of its
+global route and its repair            72.7% utilization; ``DPL-0036`` on one repeater (``wire13075``, where
+                                       3bbc7d9 had ``wire13069``), placed by the retry with an 80 um window
+hold and clock-pin slew on the global  clock nets over 60 ps at SS: 17 (worst 207.6 ps), then 8 (194.0 ps), 2
+route                                  and 1 (63.4 ps) after three rounds; 3,534 delay cells on 3,447 nets, none short of its
                                        target; clk_f +17.2 ps, clk_q +7.0 ps
 detailed route                         12,685 violations after pass 0, then 2,203, 1,828, 83, 14, 13, 13 and 0
                                        after the eighth pass; 1 h 25 min 19 s in the router (passes 0 and 1:
@@ -423,10 +423,11 @@ routed ECO                             crossings: 3 cells on 3 of 17 clk_f regis
                                        does not have access point``
 =====================================  ===========================================================================
 
-From the hold stage on, these figures differ from the top's run of 5d1f3b3 on the same machine that
-morning (13 clock nets over 60 ps, worst 123.8 ps; 3,768 delay cells), with the same flow files (cd5a831 adds
-only records and a probe to 5d1f3b3) and the same thread counts. The stages up to the global route give the
-same figures. Why they part was not analysed. The detailed route here took 8 passes to 0 violations, where
+From the hold stage on, these figures differ from the top's run of 5d1f3b3 that morning, on the machine
+before this one (13 clock nets over 60 ps, worst 123.8 ps; 3,768 delay cells), with the same flow files (cd5a831 adds
+only records and a probe to 5d1f3b3) and the same thread counts. The global route stage's report gives the
+same figures, but its repair named the repeater differently, so the runs had already parted by then; section
+10 finds where a run on one machine parts. The detailed route here took 8 passes to 0 violations, where
 3bbc7d9's took 24 passes and 3 h 15 min.
 
 Cause of the stop, as far as it was read:
@@ -497,6 +498,68 @@ environment is ``env -i`` with ``PATH``, ``HOME`` (an empty folder), ``PYTHON_EX
 ``PDK_ROOT``, at ``nice 5``; the threads are the Makefile's (partition flow 14, its sign-off 3, top flow 12,
 top sign-off 12, project checks 3, hand-off views 12). The machine is the one that ran section 8 (up since
 17:07 UTC).
+
+10.1 Partition
+--------------
+
+The partition's flow ran from 23:18:40 to 00:19:07 (detailed route 23:44 to 00:15, 31 min on 14 threads), and
+its sign-off from 00:19:07 to 00:49:36 on 3 threads: **SIGNOFF PASS dfe_channel: 28 passed; not applicable:
+frozen, macros, antenna, rebuilt, levels, faults**, lock checked. Its figures equal those of section 8 to the
+last digit (``synth_cells=41371``, ``cell_area_um2=6050.9``, ``power_mw=10.331``,
+``setup_slack_ns=0.036836``, ``hold_slack_ns=0.008527``, ``timed_endpoints=23042``). Mutants: 30 of 30 and 19
+of 20, survivor 94 at ``rtl/channel/dfe_output.v:140`` (``runs/mutants.rst``, section 4).
+
+``signoff run -j 3 --release signoff/dfe_channel.toml`` on the same build, in its own folder, started by a
+watcher when the make log showed the partition's verdict (00:49:31 to 01:21:01, beside the top's flow):
+**SIGNOFF PASS dfe_channel: 28 passed**, ``"release": true`` in its report, the same figures.
+
+10.2 Repeatability
+------------------
+
+Every stage's files were compared byte for byte (``cmp``) with those of the run of section 8, whose build
+folder is still on this machine. The flow files through the detailed route are the same in both runs (af9ed72
+changes only the routed ECO), and so are the thread counts and the machine.
+
+* Partition: every stage's database through the clock tree is the same file. From the global route on the
+  databases differ (1,745 bytes of 42.7 MB in ``route.odb``, same size), but the stage logs differ only in run
+  times, and the route guides, the reports, the final DEF, the final netlist and the final SPEF (but for its
+  date line) are the same, as are the sign-off figures. What the databases differ in was not read; the layout
+  and the netlist are the same.
+* Top: synthesis, floorplan and power grid give the same files. The placement stage parts: its legalized
+  placement is the same (every instance at the same place), but ``optimize_mirroring`` mirrored 7,821
+  instances here and 7,820 in section 8 (HPWL after 338,404.1 against 338,404.0 um). Listing both databases
+  (``scripts/mirror_probe.tcl``) finds three instances of 19,940 with another orientation, side by side at
+  x = 185.4 to 186.3 um, y = 147.2 to 151.5 um: ``_28735_`` (MY here, R0 there) and two queue-entry flops of
+  ``u_scheduler.channel[1]``. From there on every stage differs. The clock tree stage's report is the same;
+  after its repair the top has one buffer more here; the global route stage 6 cells fewer (28,890), and its
+  legalization retry named ``wire13069`` here against ``wire13075``.
+* The hold stage here gives the figures of the rebuild of 3bbc7d9 (section 4) and of the run of 5d1f3b3, both on
+  earlier machines: 13 clock nets over 60 ps at SS, worst 123.8 ps, then 6, 2 and 1 (63.4 ps); 3,768 delay cells
+  on 3,629 nets; clk_f +12.4 ps, clk_q -6.9 ps; the same retry on ``wire13069``. So three runs on three machines
+  agree, and the run of section 8 is the one that parted, at the placement stage's mirroring, on the same machine
+  and inputs as this run.
+* Why the mirroring parts: OpenROAD's ``optimize_mirroring`` (``OptMirror.cpp`` in its source) visits the
+  nets in an order built from a hash table keyed by the nets' addresses, sorted by their boxes' half-perimeter
+  with an unstable sort, and decides each instance greedily on boxes that the earlier decisions changed; so ties can fall
+  differently when the process lays out its objects differently. That is a reading of the source. A probe did
+  not show it: ``optimize_mirroring`` run again on the saved ``place.odb`` of section 8 (1 thread) gave the same
+  orientations in 20 of 20 runs, with address randomization on or off (``setarch -R``, 3 runs) and with the heap
+  moved by 0 to 3 MB before the database was read. The placement stage itself was not run again, so the
+  mirroring's nondeterminism is shown only by the two runs.
+
+So the flow does not repeat exactly at the pinned thread counts: in the run of section 8 the top's placement
+stage chose another orientation for 3 of its 19,940 instances, and the layouts part from there, while this run
+and two earlier ones (3bbc7d9 and 5d1f3b3, on other machines) agree in every figure recorded through the hold
+stage. The partition repeats to its layout, netlist and parasitics.
+
+10.3 IR drop at the removed via stacks: the read-out
+----------------------------------------------------
+
+If the markers stage of this run removes grid vias, the drop at that spot is read from the top sign-off's node
+voltages (``ir/VDD.voltage.csv``) by ``scripts/ir_spot.py``: worst and mean drop of the terminals within a radius
+of a point, beside the same for the whole net. On the partition's sign-off of this run it gives 0.851 mV (0.122%)
+as the net's worst VDD drop, as the sign-off's IR check does. It stops with exit 1 on an unparsed line (a
+copy of that file with a bad X field), on a window with no terminal and on a missing file; each was run once.
 
 11. Still open
 ==============

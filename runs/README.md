@@ -79,3 +79,5 @@ reached by that run.
 | CI (17:35 to 18:09, 2026-12-22) | d0a77d9, clean clone, empty HOME, `.ci/run` at nice 19 beside the release run | both | CI, exit 0 in 34 min; on-time proof passes (PDR, 4 s), partition mutants 30 of 30 and 19 of 20 (survivor 94) | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst) |
 | ECO repeat and shift trial (21:14 to 22:39, 2026-12-22) | cd5a831 ECO on a copy of the run's build folder, then af9ed72's `eco.tcl`, 12 threads | alabaster_dfe | repeat: same DRT-1231 at the same pin; trial: flop moved one site, ECO route 582, 421, 416, 5, 0 violations, eco.odb written | n/r | n/r | n/r | n/r | 0 router violations | n/r | [release_1_0](release_1_0.rst) |
 | CI (22:07 to 22:37, 2026-12-22) | af9ed72, clean clone, empty HOME, `.ci/run` at nice 10 beside the trial | both | CI, exit 0 in 30 min | n/r | n/r | n/r | n/r | n/r | n/r | |
+| release, partition (23:18 on 2026-12-22 to 01:21 on 2026-12-23) | e208740, clean clone under /var/cache next to a link to the lock, `make -j2 signoff`, empty HOME | dfe_channel | full flow and sign-off, **SIGNOFF PASS, 28 passed** (lock checked); `signoff run --release` 00:50 to 01:21: SIGNOFF PASS; figures equal to the run of cd5a831 | +36.8 | 0 | +8.5 | 0 | 0 router violations; drc pass | 6,050.9 | [release_1_0](release_1_0.rst) |
+| repeatability (00:20 to 01:30, 2026-12-23) | `cmp` of every stage's files of the run above against the run of cd5a831; `scripts/mirror_probe.tcl`, 1 thread | both | partition: same layout, netlist and SPEF; top: parts at the placement stage's `optimize_mirroring` (3 of 19,940 instances), hold stage then equal to 3bbc7d9's | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst) |
