@@ -538,21 +538,55 @@ changes only the routed ECO), and so are the thread counts and the machine.
   on 3,629 nets; clk_f +12.4 ps, clk_q -6.9 ps; the same retry on ``wire13069``. So three runs on three machines
   agree, and the run of section 8 is the one that parted, at the placement stage's mirroring, on the same machine
   and inputs as this run.
-* Why the mirroring parts: OpenROAD's ``optimize_mirroring`` (``OptMirror.cpp`` in its source) visits the
-  nets in an order built from a hash table keyed by the nets' addresses, sorted by their boxes' half-perimeter
-  with an unstable sort, and decides each instance greedily on boxes that the earlier decisions changed; so ties can fall
-  differently when the process lays out its objects differently. That is a reading of the source. A probe did
-  not show it: ``optimize_mirroring`` run again on the saved ``place.odb`` of section 8 (1 thread) gave the same
-  orientations in 20 of 20 runs, with address randomization on or off (``setarch -R``, 3 runs) and with the heap
-  moved by 0 to 3 MB before the database was read. The placement stage itself was not run again, so the
-  mirroring's nondeterminism is shown only by the two runs.
+* The placement stage was run again four times on this run's ``pdn.odb`` (e208740, 12 threads, two at a time
+  in scratch folders, 04:24 to 04:40): ``optimize_mirroring`` mirrored 7,820, 7,820, 7,821 and 7,820 instances,
+  and each ``place.odb`` is byte for byte either section 8's (three) or this run's (one). So the stage has (at
+  least) two outcomes on the same inputs, machine and thread count.
+* Why: OpenROAD's ``optimize_mirroring`` (``OptMirror.cpp`` in its source) visits the nets in an order built
+  from a hash table keyed by the nets' addresses, sorted by their boxes' half-perimeter with an unstable sort,
+  and decides each instance greedily on boxes that the earlier decisions changed, so ties can fall differently
+  when the process lays out its objects differently. That is a reading of the source, not a proof: run again on
+  a saved database in a process of its own (1 thread), ``optimize_mirroring`` gave the same orientations in 20
+  of 20 runs, with address randomization on or off (``setarch -R``, 3 runs) and with the heap moved by 0 to 3 MB
+  before the database was read (``scripts/mirror_probe.tcl``). The stage's own process, which places with 12
+  threads before it mirrors, is where the outcome varies.
 
-So the flow does not repeat exactly at the pinned thread counts: in the run of section 8 the top's placement
-stage chose another orientation for 3 of its 19,940 instances, and the layouts part from there, while this run
-and two earlier ones (3bbc7d9 and 5d1f3b3, on other machines) agree in every figure recorded through the hold
-stage. The partition repeats to its layout, netlist and parasitics.
+So the flow does not repeat exactly at the pinned thread counts. The top's placement stage has two outcomes,
+which differ in the orientation of 3 of its 19,940 instances, and the layouts part from there: section 8's run
+took one, this run the other, and this run agrees with two earlier ones (3bbc7d9 and 5d1f3b3, on other
+machines) in every figure recorded through the hold stage, though not in the detailed route's early passes
+(section 10.3). The partition repeats to its layout, netlist and parasitics. Making the top repeat would mean
+a change to the flow (for instance no mirroring, or mirroring in a session of its own), which changes the
+layout and needs a new release run; it is listed in section 11 and not made here.
 
-10.3 IR drop at the removed via stacks: the read-out
+10.3 Top through the detailed route, and the stop
+-------------------------------------------------
+
+The top's stages ran from 00:21:20 (link, once the partition's views were written) through the hold stage
+(00:46:24 to 00:48:50), and the detailed route from 00:48:50 to 03:54:41 (3 h 05 min 51 s for the stage, 3 h 02 min
+45 s in the router, 12 threads). Violations after each of its 25 passes: 12,333, 4,066, 3,665, 1,514, 1,252,
+1,060, 884, 827, 690, 313, 242, 155, 105, 86, 75, 68, 41, 41, 12, 12, 12, 5, 5, 5 and 5. The route of 3bbc7d9
+(section 4), whose hold stage gave the same figures as this one, read 16,370 after its first pass, and the two
+lists are the same from the 6th count to the 9th and from the 13th on but for one more 5 here; so the two routes
+are not the same either, though they end alike. The five markers left lie where 3bbc7d9's lay, within 2.1 by
+1.6 um at (228.3 to 230.4, 123.9 to 125.5) um: three shorts on M3 (two of them between signal wires and the VDD
+via stack at x = 228.33 um, one of them ``_06899_``), a spacing marker on M3 against VDD and a cut-spacing marker
+on V3. No antenna violation.
+
+The work period's sixth hour would have fallen in the routed ECO, which takes about 1 h 45 min and leaves nothing
+on disk until its database is written. The make was therefore stopped at 03:54:50, as soon as ``detail.odb`` was
+written and the ECO had begun its extraction (both make processes and the ECO's OpenROAD session ended; no
+process of the run was left). ``detail.odb`` and every earlier stage stand in the build folder; the ECO stage
+has its ``eco.inputs`` stamp and no database, so make runs it again from its start.
+
+Resuming: in the same clone (``/var/cache/alabaster/release/rT``, e208740) and build folder, with the link
+``/var/cache/alabaster/release/shared`` to the specification's lock folder in place, the same ``env -i`` with
+the five variables, HOME ``/var/cache/alabaster/release/home_t`` and ``nice 5``: ``make -j2 signoff`` with the
+log appended to the run's log. make redoes a stage only where its inputs' content changed, so it should start at
+the routed ECO; the partition's sign-off, which is not a file target, runs again beside it. Which stages it
+redid is to be read from the log and stated.
+
+10.4 IR drop at the removed via stacks: the read-out
 ----------------------------------------------------
 
 If the markers stage of this run removes grid vias, the drop at that spot is read from the top sign-off's node
@@ -564,8 +598,11 @@ copy of that file with a bad X field), on a window with no terminal and on a mis
 11. Still open
 ==============
 
-* Release 1.0: the run of section 10 has to pass at both levels, with the project checks and the hand-off
-  read-back, and ``signoff run --release`` at both levels on its build.
+* Release 1.0: the run of section 10, stopped after its top's detailed route, is to be resumed at the routed
+  ECO (section 10.3) and has to pass the top's sign-off, the project checks and the hand-off read-back, with
+  ``signoff run --release`` at the top on its build. Whether its ECO meets ``DRT-1231`` again is not known yet;
+  until one does, the retry loop has not run against the router.
+* The top's placement stage does not repeat exactly (section 10.2): two outcomes on the same inputs.
 * The routed ECO's detailed route visits the whole die in its first passes. In the build of section 7 it spent
   passes 6 to 24 (about 35 min) on three markers against one grid via stack that the markers stage then removed
   (``top_closure.rst``, section 11); in the trial of section 8.3 it had no such tail (five passes).

@@ -80,4 +80,6 @@ reached by that run.
 | ECO repeat and shift trial (21:14 to 22:39, 2026-12-22) | cd5a831 ECO on a copy of the run's build folder, then af9ed72's `eco.tcl`, 12 threads | alabaster_dfe | repeat: same DRT-1231 at the same pin; trial: flop moved one site, ECO route 582, 421, 416, 5, 0 violations, eco.odb written | n/r | n/r | n/r | n/r | 0 router violations | n/r | [release_1_0](release_1_0.rst) |
 | CI (22:07 to 22:37, 2026-12-22) | af9ed72, clean clone, empty HOME, `.ci/run` at nice 10 beside the trial | both | CI, exit 0 in 30 min | n/r | n/r | n/r | n/r | n/r | n/r | |
 | release, partition (23:18 on 2026-12-22 to 01:21 on 2026-12-23) | e208740, clean clone under /var/cache next to a link to the lock, `make -j2 signoff`, empty HOME | dfe_channel | full flow and sign-off, **SIGNOFF PASS, 28 passed** (lock checked); `signoff run --release` 00:50 to 01:21: SIGNOFF PASS; figures equal to the run of cd5a831 | +36.8 | 0 | +8.5 | 0 | 0 router violations; drc pass | 6,050.9 | [release_1_0](release_1_0.rst) |
-| repeatability (00:20 to 01:30, 2026-12-23) | `cmp` of every stage's files of the run above against the run of cd5a831; `scripts/mirror_probe.tcl`, 1 thread | both | partition: same layout, netlist and SPEF; top: parts at the placement stage's `optimize_mirroring` (3 of 19,940 instances), hold stage then equal to 3bbc7d9's | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst) |
+| repeatability (00:20 to 01:30, 2026-12-23) | `cmp` of every stage's files of the run above against the run of cd5a831; `scripts/mirror_probe.tcl`, 1 thread | both | partition: same layout, netlist and SPEF; top: parts at the placement stage's `optimize_mirroring` (3 of 19,940 instances), hold stage then equal to 3bbc7d9's; four reruns of the top's placement stage (04:24 to 04:40, 12 threads): 7,820, 7,820, 7,821, 7,820 mirrored, each byte for byte one of the two runs' | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst) |
+| release, top to the detailed route (00:21 to 03:55, 2026-12-23) | e208740, same run | alabaster_dfe | detailed route, 25 passes to 5 violations (3 h 06 min); run stopped between stages before the routed ECO, to be resumed | +12.4 / - / -6.9 at the hold stage | -6.9 | n/r | 0 | 5 router violations at the band's via stack | n/r | [release_1_0](release_1_0.rst) |
+| CI (03:55 to 04:22, 2026-12-23) | 53fbb51, clean clone, empty HOME, `.ci/run`, machine otherwise idle | both | CI, exit 0 in 26 min 27 s | n/r | n/r | n/r | n/r | n/r | n/r | |
