@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Time per stage and level of a full run, as an RST table.
 
-    run_times.py --build BUILD --log MAKE_LOG [--log MAKE_LOG ...] > table.rst
+    run_times.py --build BUILD --log MAKE_LOG [--log MAKE_LOG ...]
+                 [--resumed 2026-12-23T05:25:53Z ...] > table.rst
 
 A stage starts when the Makefile writes its .inputs stamp (just ahead of the
 stage's commands) and ends at the last write of its outputs, both read from
@@ -10,6 +11,11 @@ project checks and the hand-off views start and end at the lines that the
 Makefile prints for them (``signoff LEVEL: start ...``), read from the make
 logs. A stage or line that is missing is printed as "not found", never as a
 zero, and makes the exit status 1.
+
+A run that was stopped and resumed in the same folder (--resumed, the time
+the make was started again) keeps the stamp of the stage it was stopped in,
+since the stamp's content did not change: such a stage, begun before a resume
+and ended after it, is timed from the resume, and its start is marked "(r)".
 """
 
 import argparse
@@ -64,7 +70,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", required=True)
     parser.add_argument("--log", action="append", default=[])
+    parser.add_argument("--resumed", action="append", default=[],
+                        help="time the make was started again, as 2026-12-23T05:25:53Z")
     args = parser.parse_args()
+    resumes = sorted(datetime.datetime.strptime(text, "%Y-%m-%dT%H:%M:%SZ").replace(tzinfo=datetime.timezone.utc)
+                     for text in args.resumed)
     missing = 0
 
     rows = []
@@ -84,7 +94,11 @@ def main():
             end = None if None in ends else max(ends)
             if start is None or end is None:
                 missing += 1
-            row += [clock(start), length(start, end)]
+            mark = ""
+            for resume in resumes:
+                if start is not None and end is not None and start < resume < end:
+                    start, mark = resume, " (r)"
+            row += [clock(start) + mark, length(start, end)]
         rows.append(row)
 
     marks = {}

@@ -12,7 +12,7 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 
 **Release 1.0 is not declared yet.** It is one clean-checkout `make -j2 signoff` of one commit, with SIGNOFF PASS at both levels, the project checks and the hand-off read-back passing in that run, and `signoff run --release` passing at both levels on its build.
 
-* Release run: a clean checkout of e208740 in an empty build folder, `make -j2 signoff` from 23:18:40 UTC on 2026-12-22, at the Makefile's thread counts (`runs/release_1_0.rst`, section 10). It takes about 8 hours, so it runs over two work periods, resumed in the same folder on the same commit. Partition: **SIGNOFF PASS, 28 passed** (00:19 to 00:50 UTC on 2026-12-23, lock checked), and **SIGNOFF PASS** under `signoff run --release` (00:50 to 01:21), with the same figures as the tables below. The top's detailed route ended at 03:55 with 5 violations in the band's known spot, which the routed ECO and the markers stage take next; the run was stopped there, between stages, and is resumed at the routed ECO in the next work period (`runs/release_1_0.rst`, section 10.3). The top's placement stage does not repeat exactly: it has two outcomes on the same inputs, 3 of 19,940 instances mirrored differently (section 10.2).
+* Release run: a clean checkout of e208740 in an empty build folder, `make -j2 signoff` from 23:18:40 UTC on 2026-12-22, at the Makefile's thread counts, stopped between stages after the top's detailed route and resumed in the same folder at 05:25:53 on 2026-12-23 (`runs/release_1_0.rst`, section 10). Partition: **SIGNOFF PASS, 28 passed** (lock checked), also under `signoff run --release`. Top: the routed ECO, markers, final and GDS stages ran from the resume to 07:09, and its sign-off from 07:09 to 07:49 gave **SIGNOFF PASS, 30 passed**, with the same figures as the tables below (section 10.6). The project checks, the hand-off views and the top's `signoff run --release` of that build are running. The top's placement stage does not repeat exactly: it has two outcomes on the same inputs, 3 of 19,940 instances mirrored differently (section 10.2).
 * Last verdicts, on the build signed off at 04:07 UTC on 2026-12-22 (not a clean-checkout rebuild: the top's stages through the detailed route came from the rebuild of 3bbc7d9, with the routed ECO redone at dcafd96): partition **SIGNOFF PASS, 28 passed**, top **SIGNOFF PASS, 30 passed**, both also under `signoff run --release`; `make checks` and the hand-off read-back pass on its outputs. The tables below are from that build.
 * The previous clean-checkout attempt (cd5a831) passed the partition, also under the release bars, and stopped in the top's routed ECO with `DRT-1231`; the ECO stage now moves such a pin's instance by one site and routes again (`runs/release_1_0.rst`, sections 8 and 9). Earlier builds and attempts are in the same record.
 
