@@ -17,17 +17,15 @@ demodulators, and all four use the same views. The ports, packets and
 registers are specified in the Alabaster-DFE interface, and the design, its
 floorplan and its clocking in the Alabaster-DFE specification.
 
-Both levels say SIGNOFF PASS, and the project's checks pass on their outputs.
-The partition: in the clean-checkout rebuild of 3bbc7d9, also under the release
-bars, and again on the same build at 1938e0e. The top: 30 checks passed in the
-sign-off of 04:07 to 04:49 UTC on 2026-12-22, and again under the release bars
-(05:09 to 06:12), on the 3bbc7d9 rebuild resumed at
-its routed ECO, with the ECO redone at dcafd96 (crossing registers aligned on
-the routed extraction) and the markers stage after it. No clean-checkout
-``make signoff`` has yet built the top as it stands, so release 1.0 is not
-declared. The figures of the top below are those of that sign-off unless a row
-names another run, and the project checks and the hand-off views were built
-from its outputs.
+Release 1.0 is commit e208740. One ``make -j2 signoff`` of a clean checkout of
+it, in an empty build folder (from 23:18 UTC on 2026-12-22, stopped between
+stages after the top's detailed route and resumed in the same folder at 05:25
+on 2026-12-23), gave SIGNOFF PASS at both levels: the partition 28 checks
+(05:25 to 05:59), the top 30 checks (07:09 to 07:49 UTC on 2026-12-23). Both
+also passed under the release bars on that build, and the project checks and
+the hand-off read-back passed in the same run. The figures below are that
+run's unless a row names another run, and they equal those of the build
+signed off at 04:07 on 2026-12-22, which these notes gave before.
 
 The outline below is the one built in the clean-checkout runs of acd65dc and
 3aa9d25, which gave the same partition size. Heights are measured from the
@@ -98,8 +96,8 @@ block port.
 
 Insertion delay is counted from the ``clk_f`` port, and its limits match the
 ADC retimer and demodulator trees on the same PLL. The figures below come from
-the project's clock tree check (``make checks``) and the top's sign-off of
-04:07 on 2026-12-22, on the build described in section 1.
+the project's clock tree check (``make checks``) and the top's sign-off in
+the release run described in section 1.
 
 =============================================  ===========  ==============  ==============  ==================
 Figure                                         Limit (ps)   SS (ps)         FF (ps)         Source
@@ -130,7 +128,7 @@ partner (13 cells on 10 registers in this build).
 The port budgets of section 4 count from the mean clock arrival at the block's
 port registers, not from the port. A partner's tree is therefore balanced to
 that mean, which was 421.8 ps after the ``clk_f`` port at SS and 285.1 ps at
-FF in the sign-off of 04:07. The hand-off gives the reference register's arrival at every corner
+FF in the release run's sign-off. The hand-off gives the reference register's arrival at every corner
 (section 7).
 
 2.2 Clock phase outputs
@@ -290,8 +288,8 @@ delay of 4,000 ps against it, and ``rst_n`` is bounded to 10,000 ps. The shift
 constraints assume that the functional ports hold still while the chains
 shift, so the chip keeps them steady in shift mode.
 
-The port slack on record is listed below, from the top's sign-off of 04:07 on
-2026-12-22 (section 1). The sign-off
+The port slack on record is listed below, from the top's sign-off in the
+release run (section 1). The sign-off
 reports inputs under its setup and hold items and outputs under items of their
 own, and no run record gives the slack of each port; the hand-off read-back
 writes it (section 7).
@@ -327,8 +325,8 @@ an estimate. The figures on record are listed below.
 ===============================================  ===================================  ===========================================
 Figure                                           Value                                Run
 ===============================================  ===================================  ===========================================
-one partition                                    10.33 mW                             clean-checkout rebuild of 3bbc7d9
-block, eight partitions and nine SRAMs           108.6 mW (estimate), of which        top's sign-off of 04:07 on 2026-12-22
+one partition                                    10.33 mW                             release run, partition sign-off
+block, eight partitions and nine SRAMs           108.6 mW (estimate), of which        release run, top sign-off
                                                  104.1 mW partitions and SRAMs,
                                                  3.0 mW clock, 1.2 mW leakage
 each SRAM, nine in a block                       1.5 mW (assumed)                     top's limits
@@ -346,8 +344,7 @@ The figures on record are listed below.
 Level                              Limit   VDD                                  VSS
 =================================  ======  ===================================  ===================================
 partition                          1.0%    0.122% (0.851 mV)                    0.115% (0.803 mV)
-top, partitions loaded at M6       2.0%    1.408% (9.86 mV), sign-off of        1.470% (10.3 mV), sign-off of
-                                           04:07 on 2026-12-22                  04:07 on 2026-12-22
+top, partitions loaded at M6       2.0%    1.408% (9.86 mV), release run        1.470% (10.3 mV), release run
 both levels                        3.0%    1.53%                                1.59%
 =================================  ======  ===================================  ===================================
 
@@ -363,25 +360,38 @@ built.
 5.1 Known weakness: grid vias removed at the coefficient store
 ---------------------------------------------------------------
 
-In the build signed off at 04:07 on 2026-12-22, the markers stage removed the
-VDD via stacks from the M2 rail to the M5 strap at x = 228.372 um, y = 123.93
-to 125.01 um: three stacks side by side (``VIA23``, ``VIA34`` and ``VIA45``
-each) with their M3 and M4 pads, 12 vias and pads in all, as the stage's list
-gives them. The M2 rails there stay fed from the straps 5.4 um on either
-side. The spot lies in the channel between ``context_bank[5]`` and the
-coefficient store, in front of the store's pin edge, where hold repair of the
-store's inputs packs the top's cells at 92 to 99% density and the router
-cannot finish around the stacks (``runs/band_hot_spot.rst``,
-``runs/sram_clock_arrival.rst``). Where and how many stacks go depends on the
-last route's markers, so each build's ``markers.txt`` lists its own.
+In the release run of e208740 (section 1), as in the build signed off at 04:07
+on 2026-12-22, the markers stage removed the VDD via stacks from the M2 rail to
+the M5 strap at x = 228.372 um, y = 123.93, 124.47 and 125.01 um: three stacks
+side by side (``VIA23``, ``VIA34`` and ``VIA45`` each) with their M3 pads, 12
+vias and pads in all, as the stage's list gives them. The M2 rails there stay
+fed from the straps 5.4 um on either side. The spot lies in the channel between
+``context_bank[5]`` and the coefficient store, in front of the store's pin
+edge, where hold repair of the store's inputs packs the top's cells at 92 to
+99% density and the router cannot finish around the stacks
+(``runs/band_hot_spot.rst``, ``runs/sram_clock_arrival.rst``). Where and how
+many stacks go depends on the last route's markers, so each build's
+``markers.txt`` lists its own.
 
-The sign-off IR check of that build judged the grid with the stacks removed:
-1.408% on VDD for the whole top, within its 2.0%. It gives each node's voltage
-(``ir/VDD.voltage.csv`` in the sign-off's folder), but the drop at this spot
-was not read from it, and that build folder is gone with the machine it ran
-on. The clean-checkout run of cd5a831 stopped before the markers stage
-(``runs/release_1_0.rst``, section 8), so no later build gives the figure
-either.
+The top's sign-off judged the grid with the stacks removed: 1.408% on VDD for
+the whole top, within its 2.0%. Its node voltages (``ir/VDD.voltage.csv``),
+read by ``scripts/ir_spot.py`` around the middle stack, give the figures below.
+
+=====================================  ===================  ==========
+Window around (228.372, 124.47) um     Worst drop           Mean drop
+=====================================  ===================  ==========
+VDD within 2 um (149 terminals)        5.269 mV (0.753%)    4.016 mV
+VDD within 5 um (1,090 terminals)      5.643 mV (0.806%)    3.834 mV
+VSS within 5 um (1,080 terminals)      4.177 mV (0.597%)    3.096 mV
+VDD within 5 um, 10.8 um further west  5.116 mV (0.731%)    4.173 mV
+VDD within 5 um, 21.6 um further west  5.732 mV (0.819%)    4.809 mV
+VDD, whole top                         9.858 mV (1.408%)    2.484 mV
+=====================================  ===================  ==========
+
+The spot reads no worse than the band to its west, where no stack was
+removed, and about half of the top's worst drop. The drop with the stacks in
+place was not computed, so what the removal costs is bounded by these figures,
+not measured (``runs/release_1_0.rst``, section 10.4).
 
 6. Feed points
 ==============
@@ -560,20 +570,22 @@ FF), and at the ``scan_in`` ports under the start-counted hold multicycle that
 8. Misses still open
 ====================
 
-The misses and open items are listed below, with the run that shows each.
-Those of the sign-off stand in its pending list (``signoff/pending``).
+No sign-off check misses. The open items are listed below, with the run that
+shows each.
 
-==========================  ==================================================  =======  ==================================================
-Item                        Figure                                              Limit    Run, and the step since
-==========================  ==================================================  =======  ==================================================
-full rebuild                no clean-checkout ``make signoff`` has built the             the rebuild of 3bbc7d9 took 49 min for the
-                            top as it stands; the top above is the                       partition and 3 h 15 min for the top's detailed
-                            rebuild of 3bbc7d9 resumed at its routed ECO,                route; the routed ECO of dcafd96 took 1 h 46 min
-                            with the ECO redone at dcafd96
-release bars                pass at the top on this build (05:09 to 06:12 UTC)           to run again on the clean-checkout rebuild
-==========================  ==================================================  =======  ==================================================
+=========================  ==================================================  ==================================================
+Item                       Figure                                              Run, and the step since
+=========================  ==================================================  ==================================================
+placement repeatability    the top's placement stage has two outcomes on the   release run and four reruns of the stage; a flow
+                           same inputs (``optimize_mirroring`` mirrors 7,820   change, then a new release run
+                           or 7,821 instances)
+routed ECO retry           the one-site move for ``DRT-1231`` has not met the  release run (the error did not come up); trial on
+                           router in a full run                                a copy of a build folder only
+grid vias at the store     12 VDD vias and pads removed (section 5.1); drop    release run; the memories' clock arrival is the
+                           with them in place not computed                     next job
+=========================  ==================================================  ==================================================
 
-Closed since the run of 3aa9d25, at the top's sign-off of 04:07 on 2026-12-22:
+Closed since the run of 3aa9d25, at the top's sign-off of the release run:
 hold in both modes (-49.0 ps on 194 endpoints at FF, now +5.2 ps), clock slew
 at TT (242.6 ps on 40 pins, now 49.4 ps), the clk_f port register skew
 (``q_phase_east`` 73.3 ps from the mean against 44.4 ps, now 13.2 ps worst),

@@ -6,19 +6,45 @@ Each channel is one hardened partition (`dfe_channel`, placed eight times), and 
 
 ![Routed block](runs/alabaster_dfe_routed.png)
 
-The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk buffers red, the top's registers coloured by unit, other cells grey (`scripts/layout_picture.py` on the final DEF of the build signed off at 04:49 UTC on 2026-12-22). The routed partition is in `runs/dfe_channel_routed.png`.
+The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk buffers red, the top's registers coloured by unit, other cells grey (`scripts/layout_picture.py` on the final DEF of the release run of e208740). The routed partition is in `runs/dfe_channel_routed.png`.
 
 ## Status
 
-**Release 1.0 is not declared yet.** It is one clean-checkout `make -j2 signoff` of one commit, with SIGNOFF PASS at both levels, the project checks and the hand-off read-back passing in that run, and `signoff run --release` passing at both levels on its build.
+**Release 1.0 is declared on commit e208740.** One `make -j2 signoff` of a clean checkout of e208740, in an empty build folder at the Makefile's thread counts, gave SIGNOFF PASS at both levels, passed the project checks and the hand-off read-back, and `signoff run --release` passed at both levels on its build (`runs/release_1_0.rst`, section 10).
 
-* Release run: a clean checkout of e208740 in an empty build folder, `make -j2 signoff` from 23:18:40 UTC on 2026-12-22, at the Makefile's thread counts, stopped between stages after the top's detailed route and resumed in the same folder at 05:25:53 on 2026-12-23 (`runs/release_1_0.rst`, section 10). Partition: **SIGNOFF PASS, 28 passed** (lock checked), also under `signoff run --release`. Top: the routed ECO, markers, final and GDS stages ran from the resume to 07:09, and its sign-off from 07:09 to 07:49 gave **SIGNOFF PASS, 30 passed**, with the same figures as the tables below (section 10.6). The project checks, the hand-off views and the top's `signoff run --release` of that build are running. The top's placement stage does not repeat exactly: it has two outcomes on the same inputs, 3 of 19,940 instances mirrored differently (section 10.2).
-* Last verdicts, on the build signed off at 04:07 UTC on 2026-12-22 (not a clean-checkout rebuild: the top's stages through the detailed route came from the rebuild of 3bbc7d9, with the routed ECO redone at dcafd96): partition **SIGNOFF PASS, 28 passed**, top **SIGNOFF PASS, 30 passed**, both also under `signoff run --release`; `make checks` and the hand-off read-back pass on its outputs. The tables below are from that build.
-* The previous clean-checkout attempt (cd5a831) passed the partition, also under the release bars, and stopped in the top's routed ECO with `DRT-1231`; the ECO stage now moves such a pin's instance by one site and routes again (`runs/release_1_0.rst`, sections 8 and 9). Earlier builds and attempts are in the same record.
+* The run started at 23:18:40 UTC on 2026-12-22. It was stopped between stages after the top's detailed route (03:54) and resumed in the same folder on the same machine at 05:25:53 on 2026-12-23. make then redid the routed ECO and everything after it, and the partition's sign-off. It ended at 11:03:56 with the lines `signoff dfe_channel: PASS`, `signoff alabaster_dfe: PASS`, `project checks: PASS` and `hand-off views: PASS`.
+* Partition: **SIGNOFF PASS, 28 passed** (lock checked), also under `--release`. Top: **SIGNOFF PASS, 30 passed** (07:09 to 07:49), also under `--release` (07:49 to 08:53). The routed ECO did not meet `DRT-1231`, so its one-site move has still not run against the router in a full run.
+* The figures below are this run's. They equal those of the earlier, not clean-checkout build signed off at 04:07 on 2026-12-22 (section 10.6).
+* The partition repeats to its layout. The top's placement stage has two outcomes on the same inputs: 3 of 19,940 instances are mirrored differently (section 10.2).
+
+Time per stage of the release run (`scripts/run_times.py`, section 10.8; 12 threads at the top's flow and sign-off, 14 and 3 at the partition's):
+
+| Stage | Start (UTC) | Length |
+|---|---|---|
+| partition / top: synthesis | 23:18:45 / 23:18:45 | 0:02:18 / 0:00:28 |
+| partition / top: link | 23:21:03 / 00:21:20 | 0:00:12 / 0:00:10 |
+| partition / top: floorplan | 23:21:16 / 00:21:31 | 0:00:12 / 0:00:10 |
+| partition / top: power grid | 23:21:29 / 00:21:41 | 0:00:02 / 0:00:03 |
+| partition / top: placement and scan stitching | 23:21:32 / 00:21:45 | 0:06:57 / 0:05:59 |
+| partition / top: clock tree and repair | 23:28:30 / 00:27:47 | 0:09:59 / 0:11:22 |
+| partition / top: global route and its repair | 23:38:31 / 00:39:09 | 0:06:11 / 0:07:13 |
+| partition / top: hold and clock-pin slew on the global route | 23:44:43 / 00:46:24 | 0:00:00 / 0:02:24 |
+| partition / top: detailed route | 23:44:43 / 00:48:50 | 0:30:38 / 3:05:51 |
+| partition / top: routed ECO | 00:15:24 / 05:25:53 (r) | 0:01:31 / 1:38:03 |
+| top: grid vias at the last route's markers | 07:04:01 | 0:01:36 |
+| partition / top: final netlist, DEF, SPEF and reports | 00:16:56 / 07:05:38 | 0:00:42 / 0:01:28 |
+| partition / top: GDS | 00:17:03 / 07:06:08 | 0:02:03 / 0:03:40 |
+| partition views | 00:18:46 | 0:02:33 |
+| partition sign-off (first run; make ran it again after the resume, 05:25:56, 0:33:16) | 00:19:07 | 0:30:29 |
+| top sign-off | 07:09:53 | 0:39:08 |
+| project checks | 07:49:01 | 1:49:30 |
+| hand-off views | 09:38:31 | 1:25:25 |
+
+Wall time 10 h 14 min: 23:18:40 to 03:54:50 and 05:25:53 to 11:03:56; (r) marks the stage that was timed from the resume.
 
 ## Targets and results
 
-Top: the sign-off of 04:07 to 04:49 UTC on 2026-12-22 (build folder of dcafd96's ECO). Partition: its sign-off of 21:19 to 21:57 UTC on 2026-12-21 in the folder that this build was copied from, whose figures equal the clean-checkout run of 3bbc7d9.
+From the release run of e208740: the partition's sign-off of 05:25 to 05:59 UTC and the top's of 07:09 to 07:49 UTC on 2026-12-23.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -42,7 +68,7 @@ Top: the sign-off of 04:07 to 04:49 UTC on 2026-12-22 (build folder of dcafd96's
 | loop latency | 7 clk_q cycles | 7, bit-exact | | testbench `loop_low`, `loop_high` |
 | output interval at 5,120 ksym/s | 2,750 | | 2,746 | sign-off bench (`workload`) |
 
-The project's own checks (`make checks`) on the outputs of the same build:
+The project's own checks (`make checks`) in the same release run, on its sign-off outputs:
 
 | Check | Limit | Result |
 |---|---|---|
@@ -52,26 +78,27 @@ The project's own checks (`make checks`) on the outputs of the same build:
 | clock skew per domain, partition (SS / FF) | 80 ps | clk_f 19.0 / 8.2, clk_h 7.1 / 6.3, clk_q 29.2 / 23.5 ps |
 | clock skew per domain, top (SS / FF) | 100 ps | clk_f 86.1 / 52.3, clk_q 80.1 / 63.4 ps |
 | clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 97.4 / 76.4, clk_h 33.0 / 29.7, clk_q 88.9 / 63.4 ps |
-| skew at crossing registers, top and flat (SS / FF) | 100 ps | 81.8 / 51.3 ps top, 81.8 / 52.4 ps flat (clk_f `channel_hold_f[1]` to clk_q `partition_reset[1]` at SS); 115.1 ps at SS on the build of 2026-12-21 |
+| skew at crossing registers, top and flat (SS / FF) | 100 ps | 81.8 / 51.3 ps top, 81.8 / 52.4 ps flat (clk_f `channel_hold_f[1]` to clk_q `partition_reset[1]` at SS) |
 | insertion delay from the port, flat (SS / FF) | 595 and 714 ps | clk_f 501.4 / 350.9, clk_h 519.1 / 363.1, clk_q 571.9 / 378.0 ps |
 | scan shift, four-state, layout, feed points | | pass: scan shift at both levels (partition 4 chains, 5,718 flops; top 36 chains, 52,191 flops), four-state on the RTL and the final netlists of both levels, layout (partition utilization 59.1%), feed points (300 VDD, 275 VSS) |
 
-`make -k checks` ran at 2caab43 on the sign-off outputs of 04:07, from 04:53 to 06:04 UTC on 8 threads, and exited 0.
+`make -k -j1 checks` ran inside the release run (3 threads, 07:49 to 09:38 UTC on 2026-12-23): 156 checks passed, none failed.
 
 ## What is closed and what is open
 
 Closed on the top against the sign-off of 3aa9d25 (its figures then, in brackets): hold in both modes (-49.0 ps on 194 endpoints at FF), clock slew at TT (242.6 ps on 40 pins), the clk_f port skew at `q_phase_east` (73.3 ps against 44.4), levels, the partition-pin comparison of review finding R1 (876 of 3,904 pins over 20 ps), and, in the project checks, the skew at crossing registers (123.3 ps at SS). The path to each is in `runs/release_1_0.rst` and the records it names.
 
-Open, each in `signoff/pending` or below with its figure:
+Open, each with its figure (no sign-off check fails, and `signoff/pending` is empty):
 
-* Release 1.0 (`signoff/pending`, `release`): the release run above has to pass. The routed ECO's one-site move for `DRT-1231` has run on a copy of a build folder (the route then reached 0 violations in five passes, 55 min on 12 threads), not yet through a full run.
-* Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 and M4 pads) where the last route's markers name VDD. In the signed-off build that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). Its sign-off IR check judged the grid as built (VDD 1.408% for the whole top); the drop at the spot itself was not read, and that build is gone (`doc/integration.rst`, section 5.1).
+* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) has run only on a copy of a build folder (0 violations in five passes, 55 min on 12 threads); the release run's ECO did not meet the error, so the loop has not met the real router in a full run.
+* The top's placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of the top can part from the release run's layout from there on (`runs/release_1_0.rst`, section 10.2). Fixing it changes the flow and needs a new release run.
+* Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 pads) where the last route's markers name VDD. In the release run that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). The sign-off judged the grid without them (VDD 1.408% for the whole top). Read from its node voltages, the worst drop within 5 um of the spot is 5.64 mV (0.806%), no more than in the band 10.8 and 21.6 um to its west; the drop with the stacks in place was not computed (`doc/integration.rst`, section 5.1).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:140` survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
 * The memories' clock arrival: before repair the coefficient store misses hold by up to 63.9 ps at FF (228 of its 264 input pins), and hold repair grows the cells in its inputs' fan-in cone from 251 to 1,856, in the channel in front of its pin edge (`runs/sram_clock_arrival.rst`, clean-checkout run of cd5a831). Sign-off passes with it; it is the next job after 1.0.
 
 ## Hand-off views
 
-`make handoff`, part of `make signoff`, writes into `build/handoff/`: GDS of the partition and of the block (the block's with the eight partitions merged), LEF abstracts of both levels, Liberty timing models of both levels at SS, TT and FF (each corner from its own OpenROAD run, from an SDC without `set_driving_cell`) with an early twin of each for early paths (`read_liberty -min`), the final netlists with a scan-chain table, SPEF of both levels at each extraction corner, and standalone SDC of both levels for both modes. Each view is read back by the tool that takes it. On the build signed off at 04:07 on 2026-12-22, `make handoff` at 2caab43 (04:07 to 05:08 UTC, 4 threads) wrote every view and passed its read-back at both levels: each model's port slack agrees with flat timing without the reconvergence credit within 10.3, 7.3 and 5.3 ps (partition) and 20.1, 14.3 and 10.9 ps (block) at SS, TT and FF, tolerance 25 ps; the credit, which only the netlist can take, is up to 31.1 ps on the block at SS (`doc/integration.rst`, section 7).
+`make handoff`, part of `make signoff`, writes into `build/handoff/`: GDS of the partition and of the block (the block's with the eight partitions merged), LEF abstracts of both levels, Liberty timing models of both levels at SS, TT and FF (each corner from its own OpenROAD run, from an SDC without `set_driving_cell`) with an early twin of each for early paths (`read_liberty -min`), the final netlists with a scan-chain table, SPEF of both levels at each extraction corner, and standalone SDC of both levels for both modes. Each view is read back by the tool that takes it. In the release run (09:38 to 11:04 UTC on 2026-12-23, 12 threads) `make handoff` wrote every view and passed its read-back at both levels: each model's port slack agrees with flat timing without the reconvergence credit within 10.3, 7.3 and 5.3 ps (partition) and 20.1, 14.3 and 10.9 ps (block) at SS, TT and FF, tolerance 25 ps; the credit, which only the netlist can take, is up to 31.1 ps on the block at SS (`doc/integration.rst`, section 7).
 
 ## Tools
 

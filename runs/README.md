@@ -83,3 +83,12 @@ reached by that run.
 | repeatability (00:20 to 01:30, 2026-12-23) | `cmp` of every stage's files of the run above against the run of cd5a831; `scripts/mirror_probe.tcl`, 1 thread | both | partition: same layout, netlist and SPEF; top: parts at the placement stage's `optimize_mirroring` (3 of 19,940 instances), hold stage then equal to 3bbc7d9's; four reruns of the top's placement stage (04:24 to 04:40, 12 threads): 7,820, 7,820, 7,821, 7,820 mirrored, each byte for byte one of the two runs' | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst) |
 | release, top to the detailed route (00:21 to 03:55, 2026-12-23) | e208740, same run | alabaster_dfe | detailed route, 25 passes to 5 violations (3 h 06 min); run stopped between stages before the routed ECO, to be resumed | +12.4 / - / -6.9 at the hold stage | -6.9 | n/r | 0 | 5 router violations at the band's via stack | n/r | [release_1_0](release_1_0.rst) |
 | CI (03:55 to 04:22, 2026-12-23) | 53fbb51, clean clone, empty HOME, `.ci/run`, machine otherwise idle | both | CI, exit 0 in 26 min 27 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| CI (04:42 to 05:01, 2026-12-23) | ece7ed3, clean clone, empty HOME, `.ci/run`, machine otherwise idle | both | CI, exit 0 in 18 min 30 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| release, top resumed (05:25 to 07:49, 2026-12-23) | e208740, same run, `make -j2 signoff` again in the same folder | alabaster_dfe | routed ECO (13 crossing and 19 hold cells, route 1 h 31 min: 485 after pass 0, 3 from pass 6 to 19; no DRT-1231), markers stage (12 grid vias and pads removed, 0 markers left, `_26271_` to SLVT), final, GDS; sign-off 07:09 to 07:49: **SIGNOFF PASS, 30 passed** | +43.9 / - / +59.6 (flow's final report; sign-off +43.6) | 0 | +5.2 (func and shift, FF) | 0 | 0 router violations, drc pass, lvs pass | 4,894 (72.9% with the macros) | [release_1_0](release_1_0.rst), sections 10.5 and 10.6 |
+| release, partition sign-off again (05:25 to 05:59, 2026-12-23) | e208740, same run (not a file target, so make ran it again) | dfe_channel | **SIGNOFF PASS, 28 passed**, the same figures | +36.8 | 0 | +8.5 (FF) | 0 | drc pass | 6,050.9 (59.1%) | [release_1_0](release_1_0.rst), section 10.5 |
+| release, top `--release` (07:49 to 08:53, 2026-12-23) | e208740 build, `signoff run -j 6 --release`, own folder | alabaster_dfe | release bars, **SIGNOFF PASS, 30 passed**, `"release": true` | +43.6 | 0 | +5.2 (FF) | 0 | drc pass | 4,894 | [release_1_0](release_1_0.rst), section 10.7 |
+| release, project checks (07:49 to 09:38, 2026-12-23) | e208740, same run, `make -k -j1 checks`, 3 threads | both | 156 checks passed, none failed (flat timing, crossing report, R1, clock tree, scan shift, four-state, layout, feed points) | +36.8 (flat SS) | 0 | +5.2 (flat FF) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 10.7 |
+| CI (08:02 to 08:31, 2026-12-23) | 28bb500, clean clone, empty HOME, `.ci/run` at nice 19 beside the release run's checks | both | CI, exit 0 in 28 min 48 s | n/r | n/r | n/r | n/r | n/r | n/r | |
+| IR at the removed stacks (07:48, 2026-12-23) | `scripts/ir_spot.py` on the top sign-off's `ir/VDD.voltage.csv` and `ir/VSS.voltage.csv` | alabaster_dfe | VDD worst 5.64 mV (0.806%) within 5 um of (228.372, 124.47) um, 5.12 and 5.73 mV in windows 10.8 and 21.6 um west; VSS 4.18 mV | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 10.4 |
+| release, hand-off views (09:38 to 11:04, 2026-12-23) | e208740, same run, `make -j1 handoff`, 12 threads | both | every view written, read-back PASS at both levels (model against flat within 20.1 ps at SS on the block, tolerance 25); run ended with every verdict line PASS | +43.9 (block port budgets, SS) | 0 | +58.2 (block port budgets, SS) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 10.7 |
+
