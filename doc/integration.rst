@@ -519,11 +519,10 @@ checks: on the routed levels of acd65dc at SS, the derates alone moved an
 input check by up to 31.3 ps in the partition and 54.2 ps in the block at
 50 ps of slew.
 
-The views of the build signed off at 04:07 on 2026-12-22 (section 1) were
-written and read back by ``make handoff`` at 2caab43, from 04:07 to 05:08 UTC
-on 4 threads, beside that sign-off (the SPEF was compared with the extraction
-of the same database's first sign-off run, whose file differs from the second's
-only in its date line). Every view passed its own step: GDS (partition merged,
+The views of the release run (section 1) were written and read back by
+``make handoff`` inside that run, from 09:38 to 11:04 UTC on 2026-12-23 on 12
+threads. Their figures equal those of the build signed off at 04:07 on
+2026-12-22 (``make handoff`` at 2caab43, 4 threads). Every view passed its own step: GDS (partition merged,
 8 instances at their DEF places), LEF, netlists and scan tables (partition 4
 chains, 5,718 flops; block 36 chains, 52,191 flops), SPEF equal to the
 sign-off extraction at SS, TT and FF, SDC, and Liberty with its early twin at
@@ -544,7 +543,8 @@ block       TT      14.3 ps (``tc_valid`` hold)       23.8 ps               3.4 
 block       FF      10.9 ps (``scan_out[32]`` hold)   20.1 ps               2.2 ps
 ==========  ======  ================================  ====================  =================================
 
-``make test-handoff`` on these views rejects each spoilt input: a model
+``make test-handoff`` on the views of the build of 04:07 (not run on the release
+run's) rejected each spoilt input: a model
 without ``tc_valid`` (Liberty pins, and the wrapper does not link it), a model
 slack 10 ps past the tolerance (35.0 ps apart), and the late model read as its
 own early twin (29.1 ps apart on ``dm_chan[2]`` hold, 4 checks over 25 ps).
