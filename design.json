@@ -69,7 +69,9 @@
       "+test=coefficients",
       "+test=late",
       "+test=loop_high",
-      "+test=loop_low"
+      "+test=loop_low",
+      "+test=cut_corrections",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,8 @@
       "+test=partition_reset",
       "+test=partition_sync",
       "+test=partition_boundary",
-      "+test=partition_rates"
+      "+test=partition_rates",
+      "+test=partition_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -205,11 +205,13 @@ def shaping_words(values):
 # Partition model
 # ============================================================================
 
-def run_channel(adc, valid, sync, ctl, tc, cycles, taps):
+def run_channel(adc, valid, sync, ctl, tc, cycles, taps, kept=None, trace=None):
     """Beats [(q_cycle, data64, sob, eob)] of one partition from its release,
-    for q-cycles below cycles."""
+    for q-cycles below cycles. kept carries the coefficient registers from the
+    segment before and on to the next one, and trace is called after every
+    edge, as in channel.run."""
     from model import channel
-    beats = channel.run(adc, valid=valid, sync=sync, ctl=ctl, tc=tc, taps=taps)
+    beats = channel.run(adc, valid=valid, sync=sync, ctl=ctl, tc=tc, taps=taps, kept=kept, trace=trace)
     return [beat for beat in beats if beat[0] < cycles]
 
 
@@ -248,6 +250,8 @@ class ChannelCase:
         self.beats = []             # (edge, data, sob, eob)
         self.amplitude = 0
         self.clock = None
+        self.kept = {}
+        self.trace = None
 
     # ------------------------------------------------------------------
     # clocks and resets
@@ -326,7 +330,7 @@ class ChannelCase:
                for edge, address, data in self.writes if release <= edge < stop_edge]
         tc = [(self.q_cycle_of(release, edge), value - ((value & 0x8000) << 1))
               for edge, value in self.corrections if release <= edge < stop_edge]
-        beats = run_channel(adc, valid, syncs, ctl, tc, cycles, SHAPING_TAPS)
+        beats = run_channel(adc, valid, syncs, ctl, tc, cycles, SHAPING_TAPS, self.kept, self.trace)
         for q_cycle, data, sob, eob in beats:
             edge = self.q_edge(release, q_cycle)
             if edge < stop_edge:
@@ -569,6 +573,7 @@ class TopCase:
             levels.sort()
         word_next = 0
         memories = None
+        kept = [dict() for _ in range(8)]
         for release, stop in self.segments:
             cycles = len([edge for edge in self.clock.edges if release <= edge < stop])
             beats = [dict() for _ in range(8)]
@@ -578,7 +583,8 @@ class TopCase:
                     model.context = [dict(entries) for entries in memories[0]]
                     model.coef_store = dict(memories[1])
                 result = self.step_top(model, release, cycles, word_next, beats)
-                new_beats = self.run_partitions(release, cycles, result)
+                kept_after = [dict(entries) for entries in kept]
+                new_beats = self.run_partitions(release, cycles, result, kept_after)
                 if new_beats == beats:
                     break
                 beats = new_beats
@@ -586,6 +592,7 @@ class TopCase:
                 raise RuntimeError("%s: block and partition models do not settle" % self.name)
             word_next = result["word_next"]
             memories = (model.context, model.coef_store)
+            kept = kept_after
             if result["opened"] is not None:
                 self.opens.append(result["opened"])
             falls = [edge for edge, level in self.resets if level == 0 and edge < release]
@@ -648,7 +655,9 @@ class TopCase:
             segments.append((start, cycles))
         return segments
 
-    def run_partitions(self, release, cycles, result):
+    def run_partitions(self, release, cycles, result, kept):
+        """Beats of each partition in top cycles. kept holds each partition's
+        coefficient registers, from the block release to the segment's end."""
         edges = self.clock.edges
         base = self.clock.index[release]
         beats = [dict() for _ in range(8)]
@@ -667,7 +676,8 @@ class TopCase:
                       if first <= q < stop]
                 if not ctl:
                     continue
-                for q_cycle, data, sob, eob in run_channel(adc, valid, syncs, ctl, tc, stop - first, SHAPING_TAPS):
+                for q_cycle, data, sob, eob in run_channel(adc, valid, syncs, ctl, tc, stop - first, SHAPING_TAPS,
+                                                           kept[k]):
                     if first + q_cycle < stop:
                         beats[k][first + q_cycle] = (data, bool(sob), bool(eob))
         return beats
@@ -923,6 +933,94 @@ def case_partition_rates():
         start += span + 6 * (1 << (ratio_log2 + 2))
     case.expect()
     return case, "1,280, 640 and 320 ksym/s, each after a CIC ratio change"
+
+
+class FlagJourney:
+    """Trace of one partition segment: for each burst number, the q-cycle of
+    its load, of the resampler edge that makes its first-sample flag and of
+    the output edge that first sees that flag on a gained sample."""
+
+    def __init__(self):
+        self.loads = {}
+        self.made = {}
+        self.arrived = {}
+        self.burst = 0
+
+    def __call__(self, q_cycle, back):
+        resampler, output = back.resampler, back.output
+        if resampler.burst != self.burst:
+            self.burst = resampler.burst
+            self.loads[self.burst] = q_cycle
+        valid, _, first = resampler.stage1[:3]
+        if valid and first:
+            self.made.setdefault(first, q_cycle)
+        if output.scaled_valid and output.scaled_first:
+            self.arrived.setdefault(output.scaled_first, q_cycle + 1)
+
+    def in_flight(self, burst):
+        """Whether burst's flag was made before the next load and reaches the
+        output stage after the load of the burst after that one."""
+        made = self.made.get(burst)
+        arrived = self.arrived.get(burst)
+        return (made is not None and arrived is not None and made < self.loads[burst + 1]
+                and arrived > self.loads[burst + 2])
+
+
+def case_partition_cut():
+    """Bursts cut before their first beat by a BURST_START that comes while
+    the cut burst's first sample is in the halfband, the shaping FIR or the
+    gain stage. First at three distances, so that only the later burst of
+    each pair gives beats; then two bursts started close together while the
+    first sample of the burst before them is still on its way, at 5,120
+    ksym/s and at 320 ksym/s, where that sample first waits in the halfband
+    and the shaping FIR for the samples it is paired with. The later of the
+    two bursts gives beats."""
+    table = channel_table([0.25], CENTRE_BIN, [0.7], 0.02, seed=71)
+    case, release = channel_start("partition_cut", table, 20400)
+    channel_setup(case, release, 5120, CENTRE_MHZ)
+    for first, distance in ((100, 36), (500, 50), (900, 66)):
+        channel_burst(case, release, first, 30, context_word(0x180, 0, 0x200))
+        channel_burst(case, release, first + distance, 4, context_word(0x6C0, 2, 0x1E0))
+
+    # two starts while an older flag is in flight, 4 and 10 q-cycles apart
+    triples = []
+    for first, distance, gap in ((1300, 36, 4), (1700, 52, 10)):
+        channel_burst(case, release, first, 30, context_word(0x180, 0, 0x200))
+        channel_burst(case, release, first + distance, 4, context_word(0x6C0, 2, 0x1E0))
+        channel_burst(case, release, first + distance + gap, 4, context_word(0x2A0, -1, 0x210))
+        triples.append((first, distance, gap, 4))
+
+    # the same at 320 ksym/s
+    ratio_log2, step, _ = rate_settings(320)
+    case.write(release, 2100, STEP, step)
+    case.write(release, 2101, CIC_RATIO, ratio_log2)
+    case.write(release, 2102, NCO_FREQ, nco_word(CENTRE_MHZ - 0.04))
+    channel_burst(case, release, 2700, 6, context_word(0x180, 0, 0x200))
+    channel_burst(case, release, 2700 + 456, 3, context_word(0x6C0, 2, 0x1E0))
+    channel_burst(case, release, 2700 + 456 + 4, 2, context_word(0x2A0, -1, 0x210))
+    triples.append((2700, 456, 4, 2))
+
+    # each cut burst's flag is made before the next load and still on its
+    # way at the load after that, and the newest burst gives all its beats
+    journey = FlagJourney()
+    case.trace = journey
+    case.expect()
+    case.trace = None
+    case.notes = []
+    for index, (first, distance, gap, length) in enumerate(triples):
+        burst = 7 + 3 * index
+        if not journey.in_flight(burst):
+            raise ValueError("partition_cut: the flag of burst %d is not in flight at the load of burst %d"
+                             % (burst, burst + 2))
+        newest = journey.loads[burst + 2]
+        until = journey.loads.get(burst + 3, len(case.clock.edges))
+        beats = [beat for beat in case.beats if newest < case.q_cycle_of(release, beat[0]) < until]
+        if len(beats) != length or not beats[0][2] or not beats[-1][3]:
+            raise ValueError("partition_cut: burst %d gives %d beats" % (burst + 2, len(beats)))
+        case.notes.append("flag of the start at %d made at +%d, loads at +%d and +%d, flag at the gain output at +%d"
+                          % (first, journey.made[burst] - first, journey.loads[burst + 1] - first,
+                             journey.loads[burst + 2] - first, journey.arrived[burst] - first))
+    return case, "bursts cut while their first sample is in the filters, and starts while an older flag is on its way"
 
 
 # ============================================================================
@@ -1504,6 +1602,184 @@ def case_late():
     raise ValueError("late: no offer edge gives a context SRAM conflict")
 
 
+def case_cut_corrections():
+    """A burst cut by the next one after its first beat has left the
+    partition but before that beat transfers on dm_. On channel 0 the beat is
+    in the output register at the start, on channel 2 it waits in the FIFO
+    while dm_ready is low. Corrections from the cycle after each start are
+    dropped until the new burst's own first beat transfers, and applied
+    after it."""
+    from model import top
+    offsets = [0.3, 0.0, -0.4, 0, 0, 0, 0, 0]
+    table = block_table(offsets, [0.45, 0, 0.45, 0, 0, 0, 0, 0], 0.03, seed=171)
+    first_start = {0: 400, 2: 800}
+    second_start = {0: 498, 2: 920}
+
+    def build(corrections):
+        case = block_start("cut_corrections", table, 5000)
+        case.settle_clock()
+        release = block_release(case)
+        words = store_words(0, shaping_set(0))
+        for k in (0, 2):
+            words += channel_words(k, 5120, block_centre(k))
+            words += top.context_write(k, 0, context_word(0x800, 0, 0x200))
+            words += top.context_write(k, 1, context_word(0x500, -2, 0x1C0))
+            words += top.burst(k, 0, 6, first_start[k]) + top.burst(k, 1, 3, second_start[k])
+        case.send(0, words)
+        case.ready(timestamp_edge(case, release, 880), 0)
+        case.ready(timestamp_edge(case, release, 940), 1)
+        if corrections:
+            for k in (0, 2):
+                for cycle in range(second_start[k] + 1, second_start[k] + 162):
+                    case.correct(release, cycle, k, 500)
+        case.expect()
+        return case, release
+
+    # each first burst's first beat transfers after the next burst's start,
+    # and the next burst's first beat equals the one without corrections
+    plain, _ = build(False)
+    case, release = build(True)
+    for k in (0, 2):
+        transfers = channel_transfers(case, k)
+        sob_cycles = [case.clock.index[edge] - case.clock.index[release] - 1 for edge, _, sob, _, _, _ in transfers
+                      if sob]
+        if not second_start[k] < sob_cycles[0] < second_start[k] + 60:
+            raise ValueError("cut_corrections: channel %d first beat in cycle %d" % (k, sob_cycles[0]))
+        unsteered = [transfer for transfer in channel_transfers(plain, k) if transfer[2]][1]
+        if [transfer for transfer in transfers if transfer[2]][1] != unsteered:
+            raise ValueError("cut_corrections: channel %d first beat of the second burst is steered" % k)
+        case.notes.append("channel %d: first beat in cycle T + %d, next start T + %d"
+                          % (k, sob_cycles[0] - first_start[k], second_start[k] - first_start[k]))
+    return case, "corrections after the start of a burst that cuts one whose first beat is still in the top"
+
+
+def commit_spies(case):
+    """Runs case.expect() and returns the READ STATUS results as {top cycle:
+    value} and, for each partition segment model run, (top cycles in the
+    segment, whether the reset's first edge finds a taken commit waiting
+    inside a shaping FIR output, so that no output boundary lets it act at
+    that edge)."""
+    from model import channel, top
+    reads = {}
+    runs = []
+    step = top.Top.step
+    run_channel_before = globals()["run_channel"]
+
+    def step_spy(model, *arguments):
+        cycle = model.timestamp
+        events = step(model, *arguments)
+        executed = events.get("executed")
+        if executed and executed[0] == top.OP_READ and executed[2] == 0x02:
+            reads[cycle] = model.response_second
+        return events
+
+    def waiting(back):
+        fir = back.fir
+        return bool(fir.commit_pending and fir.busy and fir.index != fir.half - 1)
+
+    def run_spy(adc, valid, sync, ctl, tc, cycles, taps, kept=None, trace=None):
+        states = []
+        beats = channel.run(adc, valid=valid, sync=sync, ctl=ctl, tc=tc, taps=taps, kept=kept,
+                            trace=lambda q_cycle, back: states.append(waiting(back)))
+        runs.append((cycles, cycles < len(states) and states[cycles]))
+        return [beat for beat in beats if beat[0] < cycles]
+
+    top.Top.step = step_spy
+    globals()["run_channel"] = run_spy
+    try:
+        case.expect()
+    finally:
+        top.Top.step = step
+        globals()["run_channel"] = run_channel_before
+    return reads, runs
+
+
+COMMIT_SET = 10
+
+
+def case_commit_reset():
+    """Channel resets that reach a partition after it has taken a
+    coefficient commit and before the commit's output boundary, while bursts
+    run. On channel 0 CHANNEL_RESET is written a few cycles after COEF_LOAD,
+    on channel 1 right behind the first READ of STATUS that shows the load
+    done. After each release only the rate registers are written again, so
+    that the new bursts show which set is active."""
+    from model import top
+    offsets = [0.35, -0.45, 0, 0, 0, 0, 0, 0]
+    table = block_table(offsets, [0.45, 0.45, 0, 0, 0, 0, 0, 0], 0.03, seed=181)
+    load_cycle = {0: 700, 1: 1300}
+
+    def build(reset_delay, shifts, polls, reset_write=True):
+        case = block_start("commit_reset", table, 8200)
+        case.settle_clock()
+        release = block_release(case)
+        words = store_words(0, shaping_set(0)) + store_words(COMMIT_SET, shaping_set(1))
+        for k in (0, 1):
+            words += channel_words(k, 5120, block_centre(k))
+            words += top.context_write(k, 3, context_word(0x2A0, k, 0x200))
+        words += top.burst(0, 3, 12, 300) + top.burst(1, 3, 24, 310)
+        case.send(0, words)
+
+        # channel 0: the reset a fixed number of cycles after the load
+        start = load_cycle[0] + shifts[0]
+        case.send(timestamp_edge(case, release, start), top.coef_load(0, COMMIT_SET))
+        case.send(timestamp_edge(case, release, start + reset_delay), top.write(0x01, 0x01))
+
+        # channel 1: STATUS read until the load shows done, then the reset
+        start = load_cycle[1] + shifts[1]
+        polled = top.coef_load(1, COMMIT_SET) + top.read(0x02) * polls
+        if reset_write:
+            polled += top.write(0x01, 0x02)
+        case.send(timestamp_edge(case, release, start), polled)
+
+        # release, and the rate registers alone
+        ratio_log2, step, _ = rate_settings(5120)
+        for k in (0, 1):
+            later = load_cycle[k] + 80
+            case.send(timestamp_edge(case, release, later), top.write(0x01, 0x00))
+            case.send(timestamp_edge(case, release, later + 12),
+                      top.write(0x12, step, k) + top.write(0x11, ratio_log2, k)
+                      + top.write(0x10, nco_word(block_centre(k)), k) + top.read(0x02))
+            case.send(timestamp_edge(case, release, later + 30), top.burst(k, 3, 6, later + 100))
+        return case
+
+    def waiting_at_reset(runs, k):
+        low, high = load_cycle[k], load_cycle[k] + 80
+        return any(low < cycles < high and waiting for cycles, waiting in runs)
+
+    # channel 0: the first load time and delay at which the reset meets the
+    # taken commit inside an output; shorter delays cancel the load
+    def channel_0():
+        for shift in range(28):
+            for reset_delay in range(13, 17):
+                _, runs = commit_spies(build(reset_delay, (shift, 0), 1))
+                if waiting_at_reset(runs, 0):
+                    return shift, reset_delay
+        raise ValueError("commit_reset: no load time puts channel 0's reset on a waiting commit")
+
+    shift, reset_delay = channel_0()
+
+    # channel 1: the polls that a host would send, at each load time in turn
+    for polled_shift in range(28):
+        shifts = (shift, polled_shift)
+        reads, _ = commit_spies(build(reset_delay, shifts, 30, reset_write=False))
+        start = load_cycle[1] + polled_shift
+        polled = [cycle for cycle in sorted(reads) if start < cycle < start + 40]
+        done = [index for index, cycle in enumerate(polled) if not (reads[cycle] >> 17) & 1]
+        if not done:
+            continue
+        case = build(reset_delay, shifts, done[0] + 1)
+        reads, runs = commit_spies(case)
+        if waiting_at_reset(runs, 1):
+            break
+    else:
+        raise ValueError("commit_reset: no load time puts channel 1's reset on a waiting commit")
+    case.notes.append("channel 0: COEF_LOAD in cycle %d, CHANNEL_RESET written %d cycles after it"
+                      % (load_cycle[0] + shift, reset_delay))
+    case.notes.append("channel 1: COEF_LOAD in cycle %d, %d STATUS reads" % (start, done[0] + 1))
+    return case, "channel resets that meet a taken coefficient commit"
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -1515,6 +1791,7 @@ CHANNEL_CASES = {
     "partition_sync": case_partition_sync,
     "partition_boundary": case_partition_boundary,
     "partition_rates": case_partition_rates,
+    "partition_cut": case_partition_cut,
 }
 
 BLOCK_CASES = {
@@ -1528,6 +1805,8 @@ BLOCK_CASES = {
     "coefficients": case_coefficients,
     "boundary": case_boundary,
     "late": case_late,
+    "cut_corrections": case_cut_corrections,
+    "commit_reset": case_commit_reset,
 }
 
 

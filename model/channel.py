@@ -46,8 +46,11 @@ def control_inputs(ctl, cycles):
     return nco_freq, ratio
 
 
-def run(adc, valid=None, sync=None, ctl=(), tc=(), taps=channel_back.DEFAULT_TAPS):
-    """Beats [(q_cycle, data64, sob, eob)] over the clk_q edges covered by adc."""
+def run(adc, valid=None, sync=None, ctl=(), tc=(), taps=channel_back.DEFAULT_TAPS, kept=None, trace=None):
+    """Beats [(q_cycle, data64, sob, eob)] over the clk_q edges covered by adc.
+    kept carries the shaping FIR's coefficient registers from one reset
+    segment to the next, and trace is called after every edge, both as in
+    channel_back.run."""
     # the clk_q edges depend only on the syncs
     edges = channel_front.run(adc, valid=valid, sync=sync, trace=True)["quarter_edges"]
     cycles = len(edges)
@@ -58,4 +61,4 @@ def run(adc, valid=None, sync=None, ctl=(), tc=(), taps=channel_back.DEFAULT_TAP
     cic = [(int(q) + 1, int(i), int(q_value))
            for q, i, q_value in zip(front["q_cycle"], front["cic_i"], front["cic_q"])
            if int(q) + 1 < cycles]
-    return channel_back.run(cycles, cic, ctl, tc, taps)
+    return channel_back.run(cycles, cic, ctl, tc, taps, trace=trace, kept=kept)

@@ -21,7 +21,9 @@ Example:
     for q_cycle, data, sob, eob in beats: ...
 
 The model is written register by register, in the same order as the RTL, so
-that each class holds the state of one unit.
+that each class holds the state of one unit. A first-sample flag is held as
+the number of the burst it starts (bursts count from 1 at the resampler and
+the output stage alike), and 0 on every other sample.
 """
 
 import os
@@ -248,6 +250,7 @@ class Resampler:
         self.accumulator = 0
         self.elapsed = 0
         self.pending_first = 0
+        self.burst = 0
         # edge 3
         self.stage1 = (0, 0, 0, 0, 0, 0)        # valid, carries, first, mu, x_i, x_q
         # edge 4
@@ -345,8 +348,10 @@ class Resampler:
                 accumulator = ONE - 1
         else:
             accumulator = saturate(base, ACC_BITS)
+        if load:
+            self.burst += 1
         starting = load or self.pending_first
-        first = 1 if starting and carries else 0
+        first = self.burst if starting and carries else 0
         self.pending_first = 1 if starting and not first else 0
         mu = (accumulator >> (24 - MU_BITS)) & ((1 << MU_BITS) - 1)
         self.stage1 = (input_valid, carries, first, mu, prefilter.out_i, prefilter.out_q)
@@ -472,6 +477,15 @@ class ShapingFir:
         self.out_i = 0
         self.out_q = 0
 
+    def kept(self):
+        """Coefficient registers and the taken commit, which no reset clears."""
+        return {"shadow": list(self.shadow), "active": list(self.active), "commit_pending": self.commit_pending}
+
+    def restore(self, kept):
+        self.shadow = list(kept["shadow"])
+        self.active = list(kept["active"])
+        self.commit_pending = kept["commit_pending"]
+
     def read(self, position, low, high):
         if low <= position <= high and self.fill > position:
             return self.line_i[position], self.line_q[position]
@@ -558,7 +572,6 @@ class ShapingFir:
         if reset:
             self.fill = 0
             self.phase = 0
-            self.commit_pending = 0
             self.busy = 0
             self.index = 0
             self.stage1 = (0,) + self.stage1[1:]
@@ -585,6 +598,7 @@ class Output:
         self.scaled_i = 0
         self.scaled_q = 0
         self.remaining = 0
+        self.burst = 0
         self.armed = 0
         self.open = 0
         self.pair_phase = 0
@@ -603,13 +617,14 @@ class Output:
         # pairing and burst marks
         next_valid = 0
         if strobes["burst_start"]:
+            self.burst += 1
             self.remaining = control.burst_length
             self.armed = 1 if control.burst_length else 0
             self.open = 0
             self.pair_phase = 0
         elif self.scaled_valid:
             sample = ((self.scaled_i & 0xFFFF) << 16) | (self.scaled_q & 0xFFFF)
-            if self.armed and self.scaled_first:
+            if self.armed and self.scaled_first == self.burst:
                 self.armed = 0
                 self.open = 1
                 self.first_beat = 1
@@ -693,15 +708,20 @@ class ChannelBack:
         return self.output.out_valid
 
 
-def run(cycles, cic=(), ctl=(), tc=(), taps=DEFAULT_TAPS, trace=None):
+def run(cycles, cic=(), ctl=(), tc=(), taps=DEFAULT_TAPS, trace=None, kept=None):
     """Beats [(q_cycle, data64, sob, eob)] for q-cycles 0 .. cycles-1.
 
     cic: [(q_cycle, i, q)], ctl: [(q_cycle, address, data)], tc: [(q_cycle, value)].
-    trace, if given, is called as trace(q_cycle, back) after every edge."""
+    trace, if given, is called as trace(q_cycle, back) after every edge.
+    kept, if given, is a dict of the shaping FIR's registers that a reset
+    keeps (ShapingFir.kept()): the run starts from them when it holds them,
+    and they are put back into it after the last edge."""
     cic_at = {int(k): (int(i), int(q)) for k, i, q in cic}
     ctl_at = {int(k): (int(a), int(d)) for k, a, d in ctl}
     tc_at = {int(k): int(v) for k, v in tc}
     back = ChannelBack(taps)
+    if kept:
+        back.fir.restore(kept)
     beats = []
     for q_cycle in range(cycles):
         if back.edge(q_cycle, cic_at.get(q_cycle), ctl_at.get(q_cycle), tc_at.get(q_cycle)):
@@ -709,4 +729,6 @@ def run(cycles, cic=(), ctl=(), tc=(), taps=DEFAULT_TAPS, trace=None):
             beats.append((q_cycle, output.out_data, output.out_sob, output.out_eob))
         if trace is not None:
             trace(q_cycle, back)
+    if kept is not None:
+        kept.update(back.fir.kept())
     return beats

@@ -163,10 +163,12 @@ class Top:
 
         # correction router
         self.enabled = [False] * 8
+        self.started = [0] * 8                # bursts started on channel k before this cycle
+        self.started_history = [[0, 0, 0] for _ in range(8)]   # the same, one to three cycles earlier
         self.correction = [None] * 8          # data on tc_ of partition k this cycle, or None
 
         # arbiter
-        self.capture = [None] * 8             # (data, sob, eob)
+        self.capture = [None] * 8             # (data, sob, eob, burst)
         self.fifo = [[] for _ in range(8)]
         self.discarding = [False] * 8
         self.open_queue = [False] * 8
@@ -174,6 +176,7 @@ class Top:
         self.closing_pending = [False] * 8
         self.last = 7
         self.dm = None                        # (chan, data, sob, eob, abort) held on dm_
+        self.dm_burst = 0                     # burst of the beat held on dm_
 
     # ------------------------------------------------------------------------
 
@@ -293,7 +296,7 @@ class Top:
         dropped = [False] * 8
         for k in range(8):
             if self.capture[k] is not None and not (hold >> k) & 1:
-                _, sob, _ = self.capture[k]
+                sob = self.capture[k][1]
                 full = len(self.fifo[k]) == FIFO_DEPTH
                 if not self.closing_pending[k] and not (self.discarding[k] and not sob) and not full:
                     push[k] = True
@@ -317,7 +320,7 @@ class Top:
         first_beat_sent = [False] * 8
         if self.dm is not None and dm_ready:
             events['dm'] = self.dm
-            if self.dm[2]:
+            if self.dm[2] and self.dm_burst == self.started[self.dm[0]]:
                 first_beat_sent[self.dm[0]] = True
 
         # correction router input
@@ -577,8 +580,9 @@ class Top:
         if take_beat:
             if closing_now[grant]:
                 beat = (grant, 0, False, True, True)
+                beat_burst = 0
             else:
-                head_data, head_sob, head_eob = self.fifo[grant][0]
+                head_data, head_sob, head_eob, beat_burst = self.fifo[grant][0]
                 beat = (grant, head_data, head_sob, head_eob, False)
         for k in range(8):
             selected_eob = selected[k] and beat[3]
@@ -614,16 +618,31 @@ class Top:
                 self.closing_pending[k] = True
             if push[k]:
                 self.fifo[k].append(cap)
+        # A first beat held on dm_ through its channel's reset belongs to no
+        # burst after the release.
         if load:
             self.dm = beat if take_beat else None
             if take_beat:
                 self.last = grant
-        self.capture = list(beats)
+                self.dm_burst = beat_burst
+        elif self.dm is not None and (hold >> self.dm[0]) & 1:
+            self.dm_burst = None
+
+        # A beat on out_ up to cycle T + 3 belongs to the burst before the
+        # one started in cycle T, whose BURST_START the partition takes at
+        # q-edge T + 3.
+        self.capture = [None if beats[k] is None else tuple(beats[k][:3]) + (self.started_history[k][2],)
+                        for k in range(8)]
+        for k in range(8):
+            self.started_history[k] = [self.started[k]] + self.started_history[k][:2]
+            if start[k]:
+                self.started[k] += 1
 
         events['conflict'] = conflict_event
         events['restart'] = store_hit
         events['executed'] = (op, channel, address, status) if command_done else None
         events['dropped'] = dropped
+        events['hold'] = hold
         events['late'] = late
         events['start'] = start
         self.reset_history = [self.reset_history[1], reset_now]

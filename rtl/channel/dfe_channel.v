@@ -132,6 +132,7 @@ module dfe_channel (
   wire        resampler_valid;
   wire        resampler_double;
   wire        resampler_first;
+  wire        resampler_current;
   wire [16:0] resampler_first_i;
   wire [16:0] resampler_first_q;
   wire [16:0] resampler_second_i;
@@ -153,6 +154,7 @@ module dfe_channel (
     .out_valid        (resampler_valid),
     .out_double       (resampler_double),
     .out_first        (resampler_first),
+    .out_current      (resampler_current),
     .out_first_i      (resampler_first_i),
     .out_first_q      (resampler_first_q),
     .out_second_i     (resampler_second_i),
@@ -165,6 +167,7 @@ module dfe_channel (
 
   wire        halfband_valid;
   wire        halfband_first;
+  wire        halfband_current;
   wire [16:0] halfband_i;
   wire [16:0] halfband_q;
 
@@ -175,12 +178,15 @@ module dfe_channel (
     .in_valid    (resampler_valid),
     .in_double   (resampler_double),
     .in_first    (resampler_first),
+    .in_current  (resampler_current),
     .in_first_i  (resampler_first_i),
     .in_first_q  (resampler_first_q),
     .in_second_i (resampler_second_i),
     .in_second_q (resampler_second_q),
+    .burst_start (burst_start),
     .out_valid   (halfband_valid),
     .out_first   (halfband_first),
+    .out_current (halfband_current),
     .out_i       (halfband_i),
     .out_q       (halfband_q)
   );
@@ -191,6 +197,7 @@ module dfe_channel (
 
   wire        shaping_valid;
   wire        shaping_first;
+  wire        shaping_current;
   wire [16:0] shaping_i;
   wire [16:0] shaping_q;
 
@@ -200,14 +207,17 @@ module dfe_channel (
     .scan_en     (scan_en),
     .in_valid    (halfband_valid),
     .in_first    (halfband_first),
+    .in_current  (halfband_current),
     .in_i        (halfband_i),
     .in_q        (halfband_q),
+    .burst_start (burst_start),
     .coef_write  (coef_write),
     .coef_index  (coef_index),
     .coef_data   (coef_data),
     .coef_commit (coef_commit),
     .out_valid   (shaping_valid),
     .out_first   (shaping_first),
+    .out_current (shaping_current),
     .out_i       (shaping_i),
     .out_q       (shaping_q)
   );
@@ -224,6 +234,7 @@ module dfe_channel (
     .burst_length   (burst_length),
     .in_valid       (shaping_valid),
     .in_first       (shaping_first),
+    .in_current     (shaping_current),
     .in_i           (shaping_i),
     .in_q           (shaping_q),
     .out_valid      (out_valid),

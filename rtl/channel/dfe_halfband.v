@@ -12,13 +12,16 @@ module dfe_halfband (
   input                    in_valid,
   input                    in_double,
   input                    in_first,
+  input                    in_current,
   input      signed [16:0] in_first_i,
   input      signed [16:0] in_first_q,
   input      signed [16:0] in_second_i,
   input      signed [16:0] in_second_q,
+  input                    burst_start,
 
   output reg               out_valid,
   output reg               out_first,
+  output reg               out_current,
   output reg signed [16:0] out_i,
   output reg signed [16:0] out_q
 );
@@ -27,9 +30,12 @@ module dfe_halfband (
   // Input FIFO
   // --------------------------------------------------------------------------
 
-  // entry = {first, I, Q}; a push into a full FIFO is dropped
+  // entry = {first, I, Q} with its current bit apart; a push into a full
+  // FIFO is dropped
   reg [34:0] entry_0;
   reg [34:0] entry_1;
+  reg        current_0;
+  reg        current_1;
   reg [1:0]  count;
   reg [1:0]  stage;
 
@@ -47,6 +53,9 @@ module dfe_halfband (
   wire [1:0]  remaining = count - {1'b0, pop};
   wire [1:0]  pushed = in_valid ? (in_double ? 2'd2 : 2'd1) : 2'd0;
   wire [2:0]  total = {1'b0, remaining} + {1'b0, pushed};
+
+  // every burst start clears the current bits
+  wire clear = reset_q | burst_start;
 
   always @(posedge clk_q) begin
     if (reset_q)
@@ -67,6 +76,16 @@ module dfe_halfband (
         entry_1 <= entry_1;
       end
     endcase
+    if (clear) begin
+      current_0 <= 1'b0;
+      current_1 <= 1'b0;
+    end else if (remaining == 2'd0) begin
+      current_0 <= in_current;
+      current_1 <= 1'b0;
+    end else if (remaining == 2'd1) begin
+      current_0 <= pop ? current_1 : current_0;
+      current_1 <= in_current;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -78,7 +97,9 @@ module dfe_halfband (
   reg        [6:0]  filled;
   reg               phase;
   reg               pair_first;
+  reg               pair_current;
   reg               result_first;
+  reg               result_current;
 
   wire        head_first = entry_0[34];
   wire        head_phase = head_first ? 1'b0 : phase;
@@ -124,6 +145,14 @@ module dfe_halfband (
       pair_first <= head_first;
     if (pop & head_phase)
       result_first <= pair_first;
+    if (clear)
+      pair_current <= 1'b0;
+    else if (pop & ~head_phase)
+      pair_current <= current_0;
+    if (clear)
+      result_current <= 1'b0;
+    else if (pop & head_phase)
+      result_current <= pair_current;
   end
 
   // --------------------------------------------------------------------------
@@ -176,6 +205,10 @@ module dfe_halfband (
       out_q <= limited;
       out_first <= result_first;
     end
+    if (clear)
+      out_current <= 1'b0;
+    else if (stage == STAGE_Q)
+      out_current <= result_current;
   end
 
 endmodule

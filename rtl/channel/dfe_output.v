@@ -12,6 +12,7 @@ module dfe_output (
 
   input                    in_valid,
   input                    in_first,
+  input                    in_current,
   input      signed [16:0] in_i,
   input      signed [16:0] in_q,
 
@@ -34,6 +35,7 @@ module dfe_output (
   reg signed [33:0] product_q;
   reg        [4:0]  multiplier_count;
   reg               multiplier_first;
+  reg               multiplier_current;
 
   wire signed [34:0] addend_i = gain_bits[0] ? $signed({multiplicand_i, 16'd0}) : 35'sd0;
   wire signed [34:0] addend_q = gain_bits[0] ? $signed({multiplicand_q, 16'd0}) : 35'sd0;
@@ -61,6 +63,10 @@ module dfe_output (
       product_i <= step_i;
       product_q <= step_q;
     end
+    if (reset_q | burst_start)
+      multiplier_current <= 1'b0;
+    else if (in_valid)
+      multiplier_current <= in_current;
   end
 
   // --------------------------------------------------------------------------
@@ -72,6 +78,7 @@ module dfe_output (
 
   reg               scaled_valid;
   reg               scaled_first;
+  reg               scaled_current;
   reg signed [15:0] scaled_i;
   reg signed [15:0] scaled_q;
 
@@ -85,6 +92,10 @@ module dfe_output (
       scaled_i <= (rounded_i > 20'sd32767) ? 16'sd32767 : (rounded_i < -20'sd32768) ? -16'sd32768 : rounded_i[15:0];
       scaled_q <= (rounded_q > 20'sd32767) ? 16'sd32767 : (rounded_q < -20'sd32768) ? -16'sd32768 : rounded_q[15:0];
     end
+    if (reset_q | burst_start)
+      scaled_current <= 1'b0;
+    else if (multiplier_count == 5'd1)
+      scaled_current <= multiplier_current;
   end
 
   // --------------------------------------------------------------------------
@@ -99,7 +110,7 @@ module dfe_output (
   reg [31:0] on_time;
 
   wire [31:0] sample = {scaled_i, scaled_q};
-  wire        begin_pairs = scaled_valid & armed & scaled_first;
+  wire        begin_pairs = scaled_valid & armed & scaled_first & scaled_current;
   wire        take_on_time = scaled_valid & burst_open & ~armed & ~pair_phase;
   wire        emit = scaled_valid & burst_open & ~armed & pair_phase;
 

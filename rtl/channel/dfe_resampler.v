@@ -21,6 +21,7 @@ module dfe_resampler (
   output reg               out_valid,
   output reg               out_double,
   output reg               out_first,
+  output reg               out_current,
   output reg signed [16:0] out_first_i,
   output reg signed [16:0] out_first_q,
   output reg signed [16:0] out_second_i,
@@ -77,6 +78,12 @@ module dfe_resampler (
   wire starting = load | pending_first;
   wire first = starting & (carries != 2'd0);
 
+  // A first-sample flag is current until the next load, and only a current
+  // flag begins beats. Each load clears the current bits of every stage at its
+  // edge. A flag in first_1 was made at or after the latest load, so that
+  // stage needs no bit.
+  wire clear = reset_q | load;
+
   reg               valid_1;
   reg        [1:0]  carries_1;
   reg               first_1;
@@ -117,6 +124,7 @@ module dfe_resampler (
   reg               valid_2;
   reg        [1:0]  carries_2;
   reg               first_2;
+  reg               current_2;
   reg        [11:0] mu2_2;
   reg signed [15:0] x_i_2;
   reg signed [15:0] x_q_2;
@@ -130,6 +138,7 @@ module dfe_resampler (
       valid_2 <= valid_1;
     carries_2 <= carries_1;
     first_2 <= first_1;
+    current_2 <= ~clear;
     mu2_2 <= mu_square[23:12];
     x_i_2 <= x_i_1;
     x_q_2 <= x_q_1;
@@ -149,6 +158,7 @@ module dfe_resampler (
   reg               valid_3;
   reg        [1:0]  carries_3;
   reg               first_3;
+  reg               current_3;
   reg signed [15:0] x_i_3;
   reg signed [15:0] x_q_3;
   reg signed [15:0] p1_i_3;
@@ -165,6 +175,7 @@ module dfe_resampler (
       valid_3 <= valid_2;
     carries_3 <= carries_2;
     first_3 <= first_2;
+    current_3 <= current_2 & ~clear;
     x_i_3 <= x_i_2;
     x_q_3 <= x_q_2;
     p1_i_3 <= p1_i_2;
@@ -200,6 +211,7 @@ module dfe_resampler (
   reg               valid_4;
   reg        [1:0]  carries_4;
   reg               first_4;
+  reg               current_4;
   reg signed [19:0] branch_i [0:3];
   reg signed [19:0] branch_q [0:3];
 
@@ -210,6 +222,7 @@ module dfe_resampler (
       valid_4 <= valid_3;
     carries_4 <= carries_3;
     first_4 <= first_3;
+    current_4 <= current_3 & ~clear;
     branch_i[0] <= x_i_wide - p3_i_wide + rise_i + (rise_i <<< 1);
     branch_q[0] <= x_q_wide - p3_q_wide + rise_q + (rise_q <<< 1);
     branch_i[1] <= (x_i_wide <<< 2) + bend_i + (bend_i <<< 1);
@@ -304,6 +317,10 @@ module dfe_resampler (
       out_double <= valid_4 & (carries_4 == 2'd2);
       out_first <= valid_4 & first_4;
     end
+    if (clear)
+      out_current <= 1'b0;
+    else if (valid_4 & first_4)
+      out_current <= current_4;
     if (valid_4 & (carries_4 != 2'd0)) begin
       out_first_i <= bank_i[0][19:3];
       out_first_q <= bank_q[0][19:3];

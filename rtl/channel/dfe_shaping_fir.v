@@ -11,8 +11,10 @@ module dfe_shaping_fir (
 
   input                    in_valid,
   input                    in_first,
+  input                    in_current,
   input      signed [16:0] in_i,
   input      signed [16:0] in_q,
+  input                    burst_start,
 
   input                    coef_write,
   input             [3:0]  coef_index,
@@ -21,6 +23,7 @@ module dfe_shaping_fir (
 
   output reg               out_valid,
   output reg               out_first,
+  output reg               out_current,
   output reg signed [16:0] out_i,
   output reg signed [16:0] out_q
 );
@@ -64,8 +67,12 @@ module dfe_shaping_fir (
   reg [5:0] fill;
   reg       phase;
   reg       pair_first;
+  reg       pair_current;
 
   wire input_phase = in_first ? 1'b0 : phase;
+
+  // every burst start clears the current bits
+  wire clear = reset_q | burst_start;
 
   always @(posedge clk_q) begin
     if (reset_q) begin
@@ -78,6 +85,10 @@ module dfe_shaping_fir (
     end
     if (in_valid & ~input_phase)
       pair_first <= in_first;
+    if (clear)
+      pair_current <= 1'b0;
+    else if (in_valid & ~input_phase)
+      pair_current <= in_current;
   end
 
   // --------------------------------------------------------------------------
@@ -130,10 +141,11 @@ module dfe_shaping_fir (
       active[coefficient] <= shadow[16*coefficient +: 16];
   end
 
+  // A commit that was taken is kept through a reset, which clears busy, so
+  // the set becomes active at once. The flag is known from the reset's
+  // second edge, when boundary is high and coef_commit is low.
   always @(posedge clk_q) begin
-    if (reset_q)
-      commit_pending <= 1'b0;
-    else if (coef_commit)
+    if (coef_commit)
       commit_pending <= 1'b1;
     else if (boundary)
       commit_pending <= 1'b0;
@@ -148,6 +160,7 @@ module dfe_shaping_fir (
   reg [5:0] newer;
   reg [5:0] older;
   reg       issue_first;
+  reg       issue_current;
 
   wire start = in_valid & input_phase & boundary;
   wire [5:0] moved = in_valid ? 6'd1 : 6'd0;
@@ -171,6 +184,10 @@ module dfe_shaping_fir (
       newer <= newer + 6'd1 + moved;
       older <= older - 6'd1 + moved;
     end
+    if (clear)
+      issue_current <= 1'b0;
+    else if (start)
+      issue_current <= pair_current;
   end
 
   reg signed [16:0] newer_i;
@@ -203,6 +220,7 @@ module dfe_shaping_fir (
   reg               last_1;
   reg               first_tap_1;
   reg               tag_1;
+  reg               current_1;
   reg signed [17:0] pair_i_1;
   reg signed [17:0] pair_q_1;
   reg signed [15:0] coefficient_1;
@@ -215,6 +233,7 @@ module dfe_shaping_fir (
     last_1 <= last_issue;
     first_tap_1 <= (index == 5'd0);
     tag_1 <= issue_first;
+    current_1 <= issue_current & ~clear;
     pair_i_1 <= newer_i + older_i;
     pair_q_1 <= newer_q + older_q;
     coefficient_1 <= active[index];
@@ -228,6 +247,7 @@ module dfe_shaping_fir (
   reg               last_2;
   reg               first_tap_2;
   reg               tag_2;
+  reg               current_2;
   reg signed [33:0] product_i_2;
   reg signed [33:0] product_q_2;
 
@@ -239,6 +259,7 @@ module dfe_shaping_fir (
     last_2 <= last_1;
     first_tap_2 <= first_tap_1;
     tag_2 <= tag_1;
+    current_2 <= current_1 & ~clear;
     product_i_2 <= pair_i_1 * coefficient_1;
     product_q_2 <= pair_q_1 * coefficient_1;
   end
@@ -250,6 +271,7 @@ module dfe_shaping_fir (
   reg               valid_3;
   reg               last_3;
   reg               tag_3;
+  reg               current_3;
   reg signed [38:0] accumulator_i;
   reg signed [38:0] accumulator_q;
 
@@ -264,6 +286,7 @@ module dfe_shaping_fir (
       valid_3 <= valid_2;
     last_3 <= last_2;
     tag_3 <= tag_2;
+    current_3 <= current_2 & ~clear;
     if (valid_2) begin
       accumulator_i <= base_i + product_i_2;
       accumulator_q <= base_q + product_q_2;
@@ -287,6 +310,10 @@ module dfe_shaping_fir (
       out_q <= (scaled_q > 24'sd65535) ? 17'sd65535 : (scaled_q < -24'sd65536) ? -17'sd65536 : scaled_q[16:0];
       out_first <= tag_3;
     end
+    if (clear)
+      out_current <= 1'b0;
+    else if (valid_3 & last_3)
+      out_current <= current_3;
   end
 
 endmodule

@@ -270,6 +270,7 @@ module alabaster_dfe (
     .test_enable     (scan_en),
     .reset           (reset),
     .channel_hold    (channel_hold),
+    .burst_start     (burst_start),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_sob         (out_sob),

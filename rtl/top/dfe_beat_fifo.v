@@ -7,12 +7,16 @@ module dfe_beat_fifo (
   input         clear,
   input         push,
   input  [65:0] push_beat,
+  input         push_current,
+  input         burst_start,
   input         pop,
   output [65:0] head,
+  output        head_current,
   output [2:0]  count
 );
 
   wire [65:0] entry [0:3];
+  wire [3:0]  entry_current;
   reg [1:0]  read_pointer;
   reg [1:0]  write_pointer;
   reg [2:0]  fill;
@@ -37,7 +41,19 @@ module dfe_beat_fifo (
         beat <= push_beat;
       end
 
-      assign entry[g] = beat;
+      // A burst start makes every held beat one of an earlier burst, so this
+      // flag is cleared without a push and has no clock gate.
+      reg current;
+
+      always @(posedge clk_q) begin
+        if (push & (write_pointer == g))
+          current <= push_current;
+        else if (burst_start)
+          current <= 1'b0;
+      end
+
+      assign entry[g]         = beat;
+      assign entry_current[g] = current;
     end
   endgenerate
 
@@ -56,7 +72,8 @@ module dfe_beat_fifo (
     end
   end
 
-  assign head  = entry[read_pointer];
-  assign count = fill;
+  assign head         = entry[read_pointer];
+  assign head_current = entry_current[read_pointer];
+  assign count        = fill;
 
 endmodule

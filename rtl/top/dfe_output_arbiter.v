@@ -6,6 +6,7 @@ module dfe_output_arbiter (
   input              test_enable,
   input              reset,
   input      [7:0]   channel_hold,
+  input      [7:0]   burst_start,
   input      [7:0]   out_valid,
   input      [511:0] out_data,
   input      [7:0]   out_sob,
@@ -55,6 +56,7 @@ module dfe_output_arbiter (
 
   wire [65:0] head  [0:7];
   wire [2:0]  count [0:7];
+  wire [7:0]  head_current;
   wire [7:0]  push;
   wire [7:0]  pop;
   wire [7:0]  accept;
@@ -72,15 +74,31 @@ module dfe_output_arbiter (
       assign push[g]    = accept[g] & ~closing_pending[g] & ~(discarding[g] & ~capture_sob[g]) & ~full;
       assign dropped[g] = accept[g] & ~push[g];
 
+      // The partition takes BURST_START at q-edge T + 3 of a start in cycle
+      // T, so a beat captured up to cycle T + 4 belongs to the earlier burst.
+      reg [3:0] started;
+
+      always @(posedge clk_q) begin
+        if (reset)
+          started <= 4'd0;
+        else
+          started <= {started[2:0], burst_start[g]};
+      end
+
+      wire current = ~burst_start[g] & (started == 4'd0);
+
       dfe_beat_fifo u_fifo (
-        .clk_q       (clk_q),
-        .test_enable (test_enable),
-        .clear       (reset | channel_hold[g]),
-        .push        (push[g]),
-        .push_beat   ({capture_sob[g], capture_eob[g], capture_data[64*g+63:64*g]}),
-        .pop         (pop[g]),
-        .head        (head[g]),
-        .count       (count[g])
+        .clk_q        (clk_q),
+        .test_enable  (test_enable),
+        .clear        (reset | channel_hold[g]),
+        .push         (push[g]),
+        .push_beat    ({capture_sob[g], capture_eob[g], capture_data[64*g+63:64*g]}),
+        .push_current (current),
+        .burst_start  (burst_start[g]),
+        .pop          (pop[g]),
+        .head         (head[g]),
+        .head_current (head_current[g]),
+        .count        (count[g])
       );
     end
   endgenerate
@@ -125,10 +143,22 @@ module dfe_output_arbiter (
   wire        grant_closing = closing_now[grant];
   wire [65:0] grant_beat    = head[grant];
 
+  // Only a first beat of the channel's latest burst enables its corrections.
+  reg dm_current;
+
+  always @(posedge clk_q) begin
+    if (reset)
+      dm_current <= 1'b0;
+    else if (take)
+      dm_current <= ~grant_closing & head_current[grant] & ~burst_start[grant] & ~channel_hold[grant];
+    else
+      dm_current <= dm_current & ~burst_start[dm_chan] & ~channel_hold[dm_chan];
+  end
+
   generate
     for (g = 0; g < 8; g = g + 1) begin : serve
       assign pop[g]             = take & (grant == g) & ~closing_now[g];
-      assign first_beat_sent[g] = dm_valid & dm_ready & dm_sob & (dm_chan == g);
+      assign first_beat_sent[g] = dm_valid & dm_ready & dm_sob & dm_current & (dm_chan == g);
     end
   endgenerate
 

@@ -142,6 +142,31 @@ def format_records(records, offset):
     return lines
 
 
+class Origin(int):
+    """Stand-in beat data that keeps the cycle in which the partition put the
+    beat out, through the model's FIFO to dm_."""
+
+    def __new__(cls, value, cycle):
+        data = super().__new__(cls, value)
+        data.cycle = cycle
+        return data
+
+
+class TracedStandIn(StandIn):
+    """StandIn whose beats carry their out_ cycle, counted from first."""
+
+    def __init__(self, first):
+        super().__init__()
+        self.cycle = first
+
+    def step(self, reset_q, ctl, tc):
+        super().step(reset_q, ctl, tc)
+        self.cycle += 1
+        if self.out is not None:
+            data, sob, eob = self.out
+            self.out = (Origin(data, self.cycle), sob, eob)
+
+
 def run_model(scenario, taps=TAPS):
     """Model log; a block reset after cycle reset_at starts a second epoch
     with a fresh top that keeps the SRAM contents."""
@@ -156,7 +181,7 @@ def run_model(scenario, taps=TAPS):
         if number:
             lines.append('reset %d' % scenario.reset_at)
             top = top.after_block_reset()
-        partitions = [StandIn() for _ in range(8)]
+        partitions = [TracedStandIn(first) for _ in range(8)]
         words = scenario.words[pointer:]
         earliest = [max(0, cycle - first) for cycle in scenario.earliest[pointer:]]
         epoch_trace = []
@@ -167,12 +192,19 @@ def run_model(scenario, taps=TAPS):
         pointer += sum(1 for record in records if record[1] == 'cfgin')
         lines += format_records(records, first)
         trace += epoch_trace
+    # a block reset holds every channel in the first cycle after it
+    holds = [events['hold'] for events in trace]
+    if scenario.reset_at >= 0:
+        holds[scenario.reset_at + 1] = 0xFF
     info = {'conflicts': sum(1 for events in trace if events['conflict']),
             'executed': [(t,) + events['executed'] for t, events in enumerate(trace) if events['executed']],
             'dropped': sum(sum(events['dropped']) for events in trace),
             'late': sum(sum(events['late']) for events in trace),
             'restarts': sum(1 for events in trace if events['restart']),
-            'drop_cycles': [t for t, events in enumerate(trace) if any(events['dropped'])]}
+            'drop_cycles': [t for t, events in enumerate(trace) if any(events['dropped'])],
+            'holds': holds,
+            'sob_origins': {(t, events['dm'][0]): events['dm'][1].cycle for t, events in enumerate(trace)
+                            if events['dm'] is not None and events['dm'][2] and not events['dm'][4]}}
     return lines, info
 
 
@@ -503,37 +535,65 @@ def check_burst_latency(lines):
             assert (t - 1, k) in lengths, 'BURST_START without BURST_LENGTH a cycle before, channel %d at %d' % (k, t)
 
 
-def check_corrections(scenario, lines):
-    """A correction on tc_ in cycle u reaches partition k in cycle u + 1 exactly when enabled."""
+def check_corrections(scenario, lines, info):
+    """A correction on tc_ in cycle u reaches partition k in cycle u + 1
+    exactly when enabled. A transfer of the first beat of the burst that
+    started last enables from the next cycle; a start in cycle T and a
+    channel reset disable from their own cycle. The partition takes
+    BURST_START at q-edge T + 3, so a beat it puts out up to cycle T + 3
+    belongs to the burst before, and a first beat put out before a reset
+    enables nothing after it."""
     starts = {}
     for t, k, addr, _ in ctl_writes(lines):
         if addr == 0x03:
-            starts.setdefault(k, []).append(t - 1)
+            starts.setdefault(k, set()).add(t - 1)
+    holds = info['holds']
     sobs = {}
     for t, chan, sob, eob, abort, data in filter(None, dm_beats(lines)):
-        if sob:
-            sobs.setdefault(chan, []).append(t)
+        if sob and not abort:
+            sobs.setdefault(chan, set()).add(t)
     forwarded = set()
     for line in lines:
         if line.startswith('tc '):
             _, t, k, data = line.split()
             forwarded.add((int(t) - 1, int(k), int(data, 16)))
-    for u, entry in enumerate(scenario.tc):
-        if entry is None:
-            continue
-        k, data = entry
-        last_sob = max([s for s in sobs.get(k, []) if s < u], default=None)
-        last_start = max([s for s in starts.get(k, []) if s <= u], default=None)
-        enabled = last_sob is not None and (last_start is None or last_start < last_sob)
-        assert enabled == ((u, k, data & 0xFFFF) in forwarded) or \
-            scenario.name in ('channel_reset', 'block_reset', 'random'), \
-            'correction at %d for channel %d forwarded %s, expected %s' % (u, k, not enabled, enabled)
+    for k in range(8):
+        channel_starts = starts.get(k, set())
+        latest = None
+        enabled = False
+        for u in range(scenario.cycles):
+            held = (holds[u] >> k) & 1
+            started = u in channel_starts
+
+            # corrections in this cycle
+            entry = scenario.tc[u]
+            if entry is not None and entry[0] == k:
+                expected = enabled and not started and not held
+                assert expected == ((u, k, entry[1] & 0xFFFF) in forwarded), \
+                    'correction at %d for channel %d forwarded %s, expected %s' % (u, k, not expected, expected)
+
+            # first beat on dm_ in this cycle
+            if u in sobs.get(k, ()):
+                origin = info['sob_origins'][(u, k)]
+                owner = max([T for T in channel_starts if T + 3 < origin], default=None)
+                held_since = any((holds[h] >> k) & 1 for h in range(origin, u + 1))
+                current = owner is not None and owner == latest and not held_since
+            else:
+                current = False
+
+            # state after this cycle
+            if started:
+                latest = u
+            if held or started:
+                enabled = False
+            elif current:
+                enabled = True
 
 
 def check_scenario(scenario, lines, info):
     check_streams(lines)
     check_burst_latency(lines)
-    check_corrections(scenario, lines)
+    check_corrections(scenario, lines, info)
     responses = responses_of(scenario, lines)
     statuses = [status for _, status, _ in responses]
     name = scenario.name
@@ -628,6 +688,31 @@ def scenario_block_reset():
     return s
 
 
+def scenario_cut():
+    # a start while the first beat of the burst before it waits on dm_
+    # (channel 0) or in the FIFO (channel 1), and a channel reset while a
+    # first beat waits on dm_ (channel 2), corrections in every cycle
+    s = Scenario('cut', 1200)
+    context_all(s, modems=(1, 2))
+    for k in range(3):
+        s.send(tm.write(0x10, 4, channel=k))
+    s.send(tm.burst(0, 1, 3, 300))
+    s.send(tm.burst(1, 1, 3, 301))
+    s.send(tm.burst(0, 2, 2, 314))
+    s.send(tm.burst(1, 2, 2, 315))
+    s.send(tm.burst(2, 1, 3, 600))
+    s.wait_until(640)
+    s.send(tm.write(0x01, 0x04))
+    s.send(tm.write(0x01, 0x00))
+    for t in range(308, 340):
+        s.dm_ready[t] = 0
+    for t in range(608, 700):
+        s.dm_ready[t] = 0
+    for t in range(280, 900):
+        s.tc[t] = (t % 3, 0x10 + t % 7)
+    return s
+
+
 def scenario_random():
     # every packet kind at random, including malformed ones, with channel
     # resets, stalls on both outputs and random corrections
@@ -683,6 +768,7 @@ SCENARIOS = {
     'conflict': tuned_conflict,
     'block_reset': scenario_block_reset,
     'random': scenario_random,
+    'cut': scenario_cut,
 }
 
 
