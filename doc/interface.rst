@@ -119,8 +119,7 @@ set, ``dm_sob`` clear and zero data. A burst is cut by a dropped beat, by a
 channel reset, or by the next burst start on its channel while it is still open
 (section 4.3).
 
-Beats of one channel leave in order. Channels are served round robin, so the
-order between channels is free. The next beat comes from the first requesting
+Beats of one channel leave in order. Channels are served round robin. The next beat comes from the first requesting
 channel after the channel of the previous beat, starting with channel 0 after
 the block reset. A channel requests while its FIFO holds a beat and it is not
 in reset, or while a closing beat is due. A beat that a partition puts out in
@@ -143,9 +142,10 @@ Every dropped beat increments the channel's drop counter and sets its overflow
 bit. After a dropped beat the channel discards until a beat is written, unless
 the dropped beat had ``dm_eob``. If a beat is dropped while the channel's burst
 is open (its first beat was written and its last was not), a closing beat
-becomes pending and is sent once the FIFO is empty. A first beat that arrives
-while the previous burst of its channel is still open on ``dm_`` is preceded by
-a closing beat for that burst. A stall of ``dm_ready`` for 150 cycles with all
+becomes pending and is sent once the FIFO is empty. A first beat that reaches
+the head of its FIFO while the previous burst of its channel is open on
+``dm_`` is preceded by a closing beat for that burst. A channel reset replaces
+a pending closing beat with one for the burst that is open on ``dm_``, if any. A stall of ``dm_ready`` for 150 cycles with all
 eight channels at 5,120 ksym/s drops no beat.
 
 4.4 Timing corrections
@@ -161,8 +161,9 @@ u + 1, which captures it at q-edge u + 2, when all of the following hold:
 * the channel is not in reset,
 * cycle u is not the start cycle of a burst of the channel (section 7).
 
-Corrections for a channel are enabled from the cycle after the one in which its
-burst's first beat (``dm_sob``) transfers on ``dm_``. They are disabled from
+Corrections for a channel are enabled from the cycle after the one in which the
+first beat (``dm_sob``) of its latest burst transfers on ``dm_``. The first beat
+of an earlier burst does not enable them. They are disabled from
 the start cycle T of the channel's next burst on, and by a channel or block
 reset. The last correction that can reach a burst is on the port in cycle
 T - 1. A correction on the port in the cycle of the first beat's transfer is
@@ -177,16 +178,20 @@ A word transfers on ``cfg_in_`` in a cycle in which ``cfg_in_valid`` and
 ``cfg_in_ready`` are both high, and on ``cfg_out_`` in a cycle in which
 ``cfg_out_valid`` and ``cfg_out_ready`` are both high. A packet whose last word
 transfers in cycle t executes in cycle t + 1, and its first response word is on
-``cfg_out_`` from cycle t + 3. Packets execute one per cycle, every packet gets
-a response, and responses leave in packet order, one word per cycle.
+``cfg_out_`` from cycle t + 3. Packets execute one per cycle, except that a
+response of two words holds the response stage for two cycles, so after a READ
+or CONTEXT_READ that executes in cycle n the next packet executes in cycle
+n + 2 at the earliest. Every packet gets a response, and responses leave in
+packet order, one word per cycle.
 
 The decoder stalls only when a context packet waits one cycle for a burst-start
 read (section 11). ``cfg_in_ready`` is a register. It is low in cycle 0 after
 the block reset, and otherwise low only in the cycle after a complete packet
 had to wait in the input register. That happens when the response path is full
 (a queue of three words and one response in the response stage, with
-``cfg_out_ready`` held low), or when a following packet completes while a
-context packet waits.
+``cfg_out_ready`` held low), when a following packet completes while a context
+packet waits, or in a run of packets with two-word responses. A word leaving a
+full queue makes room for the stage's word from the next cycle.
 
 4.6 Clock phase outputs
 -----------------------
@@ -381,6 +386,8 @@ COEF_WRITE of slices 0 to 6 fills the staging register (224 bits) one slice at
 a time. A COEF_WRITE of slice 7 writes its own data and the staging register to
 the store word in its execute cycle, and slice 7 is never staged. A write of
 slices 0 to 6 marks that store word busy, and the write of slice 7 clears it.
+A set of 48 taps is busy while either of its words is. The staging slices are
+not reset.
 
 One load engine serves every channel. When idle, it takes the lowest channel
 with a pending load that is not held and whose set is not busy. For each i from
@@ -388,8 +395,10 @@ with a pending load that is not held and whose set is not busy. For each i from
 and writes its slice i mod 8 to COEF_SHADOW[i] on ``ctl_`` in the next, or
 reads again if ``ctl_`` is taken. It then writes COEF_COMMIT. A set of 24 taps
 takes 12 cycles of shadow writes and the commit, and a set of 32 taps 16. A
-store write to a word of the set being loaded restarts the load at slice 0, and
-a store write has priority over an engine read. After each commit the engine
+store write to a word of the set being loaded restarts the load at slice 0
+until the engine has written its last COEF_SHADOW word. From the COEF_COMMIT on,
+the set already written is committed. A store write has priority over an engine
+read. After each commit the engine
 rests SHAPING_TAPS / 2 + 2 cycles before the next load. A load therefore always
 commits wholly the old or wholly the new set.
 
@@ -476,7 +485,7 @@ not listed is ignored. The registers are listed below.
 Address     Name            Bits             Reset value  Function
 ==========  ==============  ===============  ===========  ==================================================================
 0x00        NCO_FREQ        [31:0]           0            channel centre phase increment, centre = value / 2^32 x 1,125 MHz
-0x01        CIC_RATIO       [2:0]            7            log2 R, 2 to 7 (R = 4 to 128, codes 0 and 1 act as 2), a change restarts the CIC
+0x01        CIC_RATIO       [2:0]            7            log2 R, 2 to 7 (R = 4 to 128, codes 0 and 1 act as 2), any change restarts the CIC
 0x02        STEP            [24:0]           0x1000000    resampler step P / D, unsigned Q1.24, in (0.5, 1.0]
 0x03        BURST_LENGTH    [15:0]           0            beats in the next burst, 0 gives a burst without beats
 0x04        BURST_START     [31:0]                        the modem's context word, starts the burst
@@ -490,11 +499,13 @@ The effects of a write captured at q-cycle c are timed as follows.
 Register        Effect
 ==============  ==========================================================================================
 NCO_FREQ        The NCO uses the new word, plus the burst's offset x 2^10, from q-cycle c + 3.
-CIC_RATIO       The CIC captures the ratio at q-cycle c + 2 and restarts at edge c + 3.
-STEP            The resampler uses it from edge c + 1, and the output gain of later bursts takes it.
+CIC_RATIO       The CIC captures the ratio at q-cycle c + 2 and restarts at edge c + 3, also between codes 0, 1 and 2.
+STEP            The accumulator and the elapsed count first add the new STEP at edge c + 2. The output gain of
+                later bursts takes it.
 BURST_START     At edge c + 1 the accumulator is loaded, the offset, gain and BURST_LENGTH are latched and a
                 correction captured at edge c is discarded. The NCO uses the offset from edge c + 2. The output
-                gain is loaded at edge c + 11 from STEP as it is in cycles c + 2 to c + 11.
+                gain is loaded at edge c + 11 from STEP as it is in cycles c + 2 to c + 11. A burst whose STEP
+                changes in those cycles gets an undefined gain.
 COEF_SHADOW     Word i writes coefficients 2i ([15:0]) and 2i + 1 ([31:16]). Words from SHAPING_TAPS / 4 on are ignored.
 COEF_COMMIT     The shadow set becomes active at the next output boundary, at an edge from c + 2 to c + 1 + SHAPING_TAPS / 2.
 ==============  ==========================================================================================
@@ -503,6 +514,10 @@ A COEF_SHADOW write after a COEF_COMMIT and before the commit has taken effect
 goes into the set being committed. The top therefore leaves
 SHAPING_TAPS / 2 + 1 q-cycles (25 at 48 taps) after a COEF_COMMIT before the
 next COEF_SHADOW write.
+
+A COEF_COMMIT that has acted is kept through a reset of the partition. The
+reset ends the running output, so the set becomes active by the reset's second
+edge, or by the first edge after the release of a reset one cycle long.
 
 The corrections on ``tc_`` are timed in the same way. A correction captured at
 q-cycle t is added to the accumulator at edge t + 1, unless a BURST_START was
@@ -570,7 +585,8 @@ burst state and queue, the correction enable, the ``ctl_`` registers, the
 pending register writes and coefficient load, the load engine while it serves
 channel k, and the copies of the channel registers. A channel reset does not
 reset the configuration decoder, the global registers, the other channels, the
-closing beat of its channel, the memories or any divider.
+memories or any divider. It replaces a pending closing beat of its channel with
+one for the burst that is open on ``dm_``, if any.
 
 10.3 Ports during a reset
 -------------------------
@@ -591,8 +607,8 @@ Port            During the block reset                   While channel k is held
 ``q_phase_``    unchanged, never gated                   unchanged
 ==============  =======================================  ======================================================
 
-A beat of channel k that the arbiter selects in the first held cycle still
-leaves.
+A beat already in the ``dm_`` output register when the hold starts still
+transfers.
 
 11. Requests that meet
 ======================
@@ -616,8 +632,10 @@ No.  Case                                          Outcome
 4    COEF_WRITE packets and a COEF_LOAD of the     The set is busy from its first slice to its slice 7. The load stays
      same set                                      pending, the decoder goes on with the next packet, and the load runs
                                                    once the set is no longer busy.
-5    Store write to a set while it is being        The store write goes first and the load restarts at slice 0, so the
-     loaded                                        partition commits wholly the old or wholly the new set.
+5    Store write to a set while it is being        The store write goes first. Until the engine has written its last
+     loaded                                        COEF_SHADOW word the load restarts at slice 0, and from the
+                                                   COEF_COMMIT on the set already written is committed, so the
+                                                   partition commits wholly the old or wholly the new set.
 6    Two COEF_LOAD packets for one channel         The newer replaces the pending one if that has not started. A load
                                                    that has started completes.
 7    Pending COEF_LOADs of several channels        One engine serves them, the lowest channel first.
@@ -649,7 +667,7 @@ No.  Case                                          Outcome
      output period per four resampler inputs       a sample written while it is full, and the shaping FIR skips an output
                                                    that would start while another is running. If the lost sample is the
                                                    first of a burst, the burst gives no beats until the next BURST_START.
-19   Beats of several channels requesting          They are served round robin, and the order between channels is free.
+19   Beats of several channels requesting          They are served round robin (section 4.2).
      together
 20   Beat of a channel whose FIFO is full          The beat is dropped and counted and the overflow bit is set, and the
                                                    rest of the burst is discarded. If the burst is open, a closing beat

@@ -44,13 +44,13 @@ Wall time 10 h 14 min: 23:18:40 to 03:54:50 and 05:25:53 to 11:03:56; (r) marks 
 
 ## Targets and results
 
-From the release run of e208740: the partition's sign-off of 05:25 to 05:59 UTC and the top's of 07:09 to 07:49 UTC on 2026-12-23.
+From the release run of e208740: the partition's sign-off of 05:25 to 05:59 UTC and the top's of 07:09 to 07:49 UTC on 2026-12-23. The top's slack, IR drop and power are estimates. The kit's SRAM views are typical only, so a 10% derate on the SRAMs' own delays stands in for SS and FF, and each SRAM's power is taken at the 1.5 mW that the top's limits assume.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| setup slack | at least 0 | +36.8 ps at SS | +43.6 ps at SS (`scan_out[34]`), +154.9 TT, +170.2 FF | sign-off slack |
-| hold slack, functional mode | at least 0 | +8.5 ps at FF | +5.2 ps at FF, +9.2 TT, +7.8 SS | sign-off slack |
-| hold slack, shift mode | at least 0 | +8.5 ps at FF | +5.2 ps at FF, +9.2 TT, +7.8 SS | sign-off slack |
+| setup slack | at least 0 | +36.8 ps at SS | estimate: +43.6 ps at SS (`scan_out[34]`), +154.9 TT, +170.2 FF | sign-off slack |
+| hold slack, functional mode | at least 0 | +8.5 ps at FF | estimate: +5.2 ps at FF, +9.2 TT, +7.8 SS | sign-off slack |
+| hold slack, shift mode | at least 0 | +8.5 ps at FF | estimate: +5.2 ps at FF, +9.2 TT, +7.8 SS | sign-off slack |
 | signal slew | 0.32 ns | pass (worst 0.238 ns) | pass, worst 0.2986 ns at SS (`_21907_/A1`) | sign-off electrical |
 | clock slew at TT | 60 ps | 27.1 ps | 49.4 ps, 0 of 6,450 pins over | sign-off clocks |
 | skew among a clock's port registers | sign-off's bar | 55.1 ps, pass | clk_f 13.2 ps (bar 44.4), clk_q 42.6 ps (bar 177.8), scan_clk 104.3 ps (bar 500) at SS | sign-off clocks |
@@ -59,8 +59,8 @@ From the release run of e208740: the partition's sign-off of 05:25 to 05:59 UTC 
 | utilization | 58% partition | 59.1% | 72.9% of the core with the macros | sign-off |
 | router violations, DRC | 0, no error | 0, pass | 0; drc pass, 0 violations (157,512 stock markers) | sign-off routing, drc |
 | LVS | pass | pass | pass: 0 of 33,893 nets open | sign-off lvs |
-| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.851 mV) | VDD 1.408% (9.86 mV), VSS 1.470% (10.3 mV) | sign-off ir |
-| power at 5,120 ksym/s (TT) | | 10.33 mW | 108.6 mW (104.1 mW of it partitions and SRAMs) | sign-off power |
+| static IR drop | 1.0% partition, 2.0% top | 0.122% (0.851 mV) | estimate: VDD 1.408% (9.86 mV), VSS 1.470% (10.3 mV) | sign-off ir |
+| power at 5,120 ksym/s (TT) | | 10.33 mW | estimate: 108.6 mW (104.1 mW of it partitions and SRAMs) | sign-off power |
 | equivalence, crossings, netlist simulation | pass | pass | pass; gatesim 20 of 20 | sign-off |
 | coverage, lines and branches | 90% | 99.6% and 96.1% | 99.7% and 96.9% | sign-off |
 | mutants caught, all and control | 85% and 70% | 100% and 95% | 100% and 100% | sign-off |
