@@ -124,11 +124,13 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/pdn.log flow/lib/pdn.tcl
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl \
-        flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc $(FLOW_LIB) FORCE
+        flow/lib/mirror.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
+# Mirroring runs in a session of its own with one thread (flow/lib/mirror.tcl)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	BLOCK=$(1) $(OPENROAD.$(1)) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
+	BLOCK=$(1) THREADS=1 openroad -exit -no_init -threads 1 -log $(BUILD)/$(1)/mirror.log flow/lib/mirror.tcl
 
 # Clock tree, then setup and hold repair in functional mode, then hold repair
 # in shift mode
@@ -333,27 +335,44 @@ CHECKS ?= $(if $(wildcard scripts/checks.mk),checks)
 # Hand-off views for chip integration and their read-back
 -include scripts/handoff.mk
 
+# Sub-makes of the sign-off run, which tests/checks/signoff_gate_fails.sh
+# replaces by stubs
+SIGNOFF_LEVELS  ?= signoff-levels
+HANDOFF_TARGETS ?= handoff
+
 # Levels first (make -j2 runs the partition's sign-off beside the top's
-# flow), then the checks one at a time, then the hand-off views, then a
-# verdict line per level.
+# flow), then the checks one at a time beside the hand-off views (3 and 12
+# threads), then a verdict line per level. Only SIGNOFF PASS at both levels, with the checks
+# and the hand-off views passing, signs the design off; anything else exits 1
+# and the last line names what stopped it. A failed levels' make stops it
+# too, since its report.json files may then be an earlier run's.
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-levels; \
-	date -u +"project checks: start %FT%TZ"; \
-	$(MAKE) --no-print-directory -k -j1 $(CHECKS); checks=$$?; \
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_LEVELS); levels=$$?; \
+	date -u +"project checks: start %FT%TZ"; checks_job=; checks=1; \
+	$(if $(strip $(CHECKS)),$(MAKE) --no-print-directory -k -j1 $(CHECKS) & checks_job=$$!;,echo "project checks: none configured";) \
 	date -u +"hand-off views: start %FT%TZ"; \
-	$(MAKE) --no-print-directory -j1 handoff; handoff=$$?; \
+	$(MAKE) --no-print-directory -j1 $(HANDOFF_TARGETS); handoff=$$?; \
 	date -u +"hand-off views: end %FT%TZ"; \
-	status=0; \
+	if [ -n "$$checks_job" ]; then wait $$checks_job; checks=$$?; fi; \
+	date -u +"project checks: end %FT%TZ"; \
+	stopped=; \
+	[ $$levels -eq 0 ] || stopped="sign-off levels (make FAIL)"; \
 	for level in dfe_channel alabaster_dfe; do \
 	    verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	        $(BUILD)/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
 	    echo "signoff $$level: $$verdict"; \
-	    case "$$verdict" in *PASS*|*OPEN*) ;; *) status=1 ;; esac; \
+	    case "$$verdict" in \
+	        PASS) ;; \
+	        "no report") stopped="$${stopped:+$$stopped, }$$level (no report.json)" ;; \
+	        *) stopped="$${stopped:+$$stopped, }$$level (SIGNOFF $$verdict)" ;; \
+	    esac; \
 	done; \
 	echo "project checks: $$([ $$checks -eq 0 ] && echo PASS || echo FAIL)"; \
 	echo "hand-off views: $$([ $$handoff -eq 0 ] && echo PASS || echo FAIL)"; \
-	[ $$checks -eq 0 ] && [ $$handoff -eq 0 ] || status=1; \
-	exit $$status
+	[ $$checks -eq 0 ] || stopped="$${stopped:+$$stopped, }project checks (FAIL)"; \
+	[ $$handoff -eq 0 ] || stopped="$${stopped:+$$stopped, }hand-off views (FAIL)"; \
+	if [ -n "$$stopped" ]; then echo "signoff: stopped by $$stopped"; exit 1; fi; \
+	echo "signoff: PASS"
 
 .PHONY: ci-signoff-channel ci-signoff-top early-channel early-top signoff-channel signoff-top signoff-levels
 
@@ -363,7 +382,7 @@ signoff:
 ci-flow: place-dfe_channel check-floorplan test-check-floorplan
 
 # Run with make -k, so that one failure does not hide the others
-ci: ci-signoff ci-flow early
+ci: ci-signoff ci-flow early test-signoff-gate
 
 clean-flow:
 	rm -rf $(BUILD)/dfe_channel $(BUILD)/alabaster_dfe

@@ -1131,8 +1131,9 @@ Target                 Check
                        SS and FF.
 ``check-scan``         Shifts a random pattern through every chain of the final netlists in Icarus and expects it
                        back after the chain's length, inverted where the chain inverts.
-``check-fourstate``    Four-state Icarus simulation of the RTL and the synthesized netlist of each level, in
-                       which no control output may be unknown from the release on.
+``check-fourstate``    Four-state Icarus simulation of the RTL and the final netlist of each level (scan inputs
+                       held in functional mode), in which no control output may be unknown from the release on.
+                       At the top the runs traffic, channel_reset and block_reset_31 each run on both.
 ``check-layout``       SLVT share, partition utilization (57% to 62% after the tree and repairs) and channel
                        widths on the final layout.
 ``test-checks``        Runs each check above on a bad input and expects it to fail.

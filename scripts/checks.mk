@@ -20,7 +20,7 @@ RAM_MODELS                := $(CHECK_BUILD)/cells/fakeram7_256x32.v tb/models/fa
 
 .PHONY: checks check-flat-timing check-clock-tree check-scan check-fourstate check-layout check-feed-points \
         test-check-feed-points test-checks test-check-flat-timing test-check-crossing test-check-clock-tree test-check-scan \
-        test-check-fourstate test-check-layout
+        test-check-fourstate test-check-layout test-signoff-gate
 
 checks: check-flat-timing check-clock-tree check-scan check-fourstate check-layout check-feed-points
 
@@ -79,17 +79,20 @@ check-scan: $(CELL_MODELS) $(CHECK_BUILD)/cells/fakeram7_256x32.v
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Four-state simulation after reset, RTL and synthesized netlists
+# Four-state simulation after reset, RTL and final netlists
 # ----------------------------------------------------------------------------
-check-fourstate: $(CELL_MODELS)
+# The top's three runs go side by side, CHECK_THREADS at a time: each takes
+# 15 to 19 min on the final netlists, against seconds on RTL.
+check-fourstate: $(CELL_MODELS) $(CHECK_BUILD)/cells/fakeram7_256x32.v
 	@status=0; \
 	$(PYTHON) scripts/fourstate.py --level dfe_channel --build $(CHECK_BUILD)/fourstate/dfe_channel_rtl || status=1; \
-	$(PYTHON) scripts/fourstate.py --level alabaster_dfe --build $(CHECK_BUILD)/fourstate/alabaster_dfe_rtl || status=1; \
-	$(PYTHON) scripts/fourstate.py --level dfe_channel --netlist $(BUILD)/dfe_channel/synth.v --models $(CELL_MODELS) \
-	    --build $(CHECK_BUILD)/fourstate/dfe_channel_synth || status=1; \
-	$(PYTHON) scripts/fourstate.py --level alabaster_dfe --netlist $(BUILD)/dfe_channel/synth.v \
-	    --netlist $(BUILD)/alabaster_dfe/synth.v --models $(CELL_MODELS) \
-	    --build $(CHECK_BUILD)/fourstate/alabaster_dfe_synth || status=1; \
+	$(PYTHON) scripts/fourstate.py --level alabaster_dfe --jobs $(CHECK_THREADS) --build $(CHECK_BUILD)/fourstate/alabaster_dfe_rtl \
+	    || status=1; \
+	$(PYTHON) scripts/fourstate.py --level dfe_channel --netlist $(SIGNOFF_OUT.dfe_channel)/layout/final.v \
+	    --models $(CELL_MODELS) --build $(CHECK_BUILD)/fourstate/dfe_channel_final || status=1; \
+	$(PYTHON) scripts/fourstate.py --level alabaster_dfe --netlist $(SIGNOFF_OUT.dfe_channel)/layout/final.v \
+	    --netlist $(SIGNOFF_OUT.alabaster_dfe)/layout/final.v $(foreach model,$(RAM_MODELS),--extra $(model)) \
+	    --models $(CELL_MODELS) --jobs $(CHECK_THREADS) --build $(CHECK_BUILD)/fourstate/alabaster_dfe_final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -113,7 +116,7 @@ check-feed-points: $(BUILD)/dfe_channel/dfe_channel.lef
 # Each check fails on a bad input
 # ----------------------------------------------------------------------------
 test-checks: test-check-flat-timing test-check-crossing test-check-clock-tree test-check-scan \
-             test-check-fourstate test-check-layout test-check-feed-points
+             test-check-fourstate test-check-layout test-check-feed-points test-signoff-gate
 
 test-check-flat-timing: $(BUILD)/lib/setup.done
 	TOP_OUT=$(SIGNOFF_OUT.alabaster_dfe) CHANNEL_OUT=$(SIGNOFF_OUT.dfe_channel) THREADS=$(CHECK_THREADS) \
@@ -131,11 +134,14 @@ test-check-scan: $(CELL_MODELS)
 	TOP_OUT=$(SIGNOFF_OUT.alabaster_dfe) CHANNEL_OUT=$(SIGNOFF_OUT.dfe_channel) THREADS=$(CHECK_THREADS) \
 	    tests/checks/scan_inputs_fails.sh
 
-test-check-fourstate:
-	tests/checks/fourstate_fails.sh
+test-check-fourstate: $(CELL_MODELS)
+	CHANNEL_NETLIST=$(SIGNOFF_OUT.dfe_channel)/layout/final.v CELL_MODELS=$(CELL_MODELS) tests/checks/fourstate_fails.sh
 
 test-check-layout:
 	TOP_DATABASE=$(FINAL_ODB.alabaster_dfe) THREADS=$(CHECK_THREADS) tests/checks/layout_fails.sh
 
 test-check-feed-points:
 	tests/checks/feed_points_fails.sh
+
+test-signoff-gate:
+	tests/checks/signoff_gate_fails.sh

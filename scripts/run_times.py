@@ -113,7 +113,8 @@ def main():
                         ("project checks", "project checks"), ("hand-off views", "hand-off views")):
         start = marks.get((name, "start"))
         end = marks.get((name, "end"))
-        if name == "project checks":
+        if name == "project checks" and end is None:
+            # a log without the checks' end line: they end where the hand-off views start
             end = marks.get(("hand-off views", "start"))
         if start is None or end is None:
             missing += 1

@@ -41,6 +41,17 @@ set eco_crossing_rounds 4
 set eco_crossing_table  $build/eco_crossings.tsv
 set eco_crossing_nets   {}
 
+# The same session judges clock-pin slew on the routed extraction. Sign-off
+# holds every clock pin to 60 ps at TT, about 76 ps at SS. The tree and global
+# route stages repair clock slew on estimates, and a rebuild of bd7a72b read
+# 67.8 ps at TT on one decoder register's clock pin once routed. The driver
+# of each clock pin over 66 ps at SS (about 52 ps at TT) gets its SLVT twin,
+# which has the same footprint and pins, so no wire changes, and the hold
+# sessions after it time the tree with the twins in place.
+set eco_clock_slew_target 66
+set eco_clock_slew_rounds 2
+set eco_clock_slew_table  $build/eco_clock_slew.tsv
+
 # Midpoint latency of a register's clock pin in ps, less its clock's edge
 proc eco_crossing_latency {cell} {
     set pin [get_pins -quiet $cell/CLK]
@@ -168,11 +179,88 @@ proc eco_crossing_choose {} {
     if {$worst_after > $eco_crossing_target} {
         puts "crossing ECO: the worst pair is still over the target of $eco_crossing_target ps"
     }
+    eco_clock_slew_choose
+}
+
+# Clock pins over a slew at SS, as a list of {pin slew}, worst first
+proc eco_clock_slew_over {target} {
+    set over {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $target} {
+            lappend over [list [get_full_name $pin] $slew]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $over]
+}
+
+proc eco_clock_slew_swap {inst_name twin_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$inst eq "NULL" || $twin eq "NULL"} {
+        error "clock slew ECO: no instance $inst_name or no master $twin_name"
+    }
+    $inst swapMaster $twin
+}
+
+proc eco_clock_slew_choose {} {
+    global eco_clock_slew_target eco_clock_slew_rounds eco_clock_slew_table
+    set out [open $eco_clock_slew_table w]
+    puts $out "# driver\tmaster\ttwin\tworst_pin_slew_ps (SS, routed extraction; written by flow/alabaster_dfe/crossings.tcl)"
+    set swapped {}
+    for {set round 0} {$round < $eco_clock_slew_rounds} {incr round} {
+        set over [eco_clock_slew_over $eco_clock_slew_target]
+        set worst [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+        puts [format "clock slew ECO: round %d, %d clock pins over %d ps at SS, worst %.1f ps" \
+            $round [llength $over] $eco_clock_slew_target $worst]
+        set changed 0
+        foreach entry $over {
+            lassign $entry pin slew
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+                set cell   [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+                set master [get_property [get_cells -of_objects $driver] ref_name]
+                if {[lsearch -exact $swapped $cell] >= 0} continue
+                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavor]} continue
+                eco_clock_slew_swap $cell ${base}SL
+                lappend swapped $cell
+                puts $out [format "%s\t%s\t%s\t%.1f" $cell $master ${base}SL $slew]
+                puts "clock slew ECO: $cell $master to ${base}SL ($pin, [format %.1f $slew] ps)"
+                incr changed
+            }
+        }
+        if {!$changed} break
+    }
+    close $out
+    set over [eco_clock_slew_over $eco_clock_slew_target]
+    puts [format "clock slew ECO: %d drivers to SLVT, %d clock pins over %d ps at SS after" \
+        [llength $swapped] [llength $over] $eco_clock_slew_target]
+}
+
+proc eco_apply_clock_slew {} {
+    global eco_clock_slew_table
+    if {![file exists $eco_clock_slew_table]} {
+        error "clock slew ECO: $eco_clock_slew_table is missing"
+    }
+    set in [open $eco_clock_slew_table]
+    set rows 0
+    while {[gets $in line] >= 0} {
+        if {[string match "#*" $line]} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 4} {
+            error "clock slew ECO: $eco_clock_slew_table: unparsed line: $line"
+        }
+        eco_clock_slew_swap [lindex $fields 0] [lindex $fields 2]
+        incr rows
+    }
+    close $in
+    puts "clock slew ECO: $rows clock drivers swapped to SLVT from $eco_clock_slew_table"
 }
 
 # The cells of the table, put in by every session after the first
 proc eco_apply_crossings {} {
     global eco_crossing_table
+    eco_apply_clock_slew
     if {![file exists $eco_crossing_table]} {
         error "crossing ECO: $eco_crossing_table is missing"
     }

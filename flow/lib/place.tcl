@@ -142,20 +142,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# Mirroring and the stage's checks follow in a session of their own
+# (mirror.tcl).
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Reports and checks
-# ----------------------------------------------------------------------------
-# A database that fails the checks is kept under another name for study.
-source flow/lib/report.tcl
-report_stage place
-if {[catch check_stage failure]} {
-    write_stage place_failed
-    error $failure
-}
-file delete $build/place_failed.odb
-write_stage place
+write_stage place_legal

@@ -149,7 +149,7 @@ def build(folder):
     return binary
 
 
-def simulate(run, binary, folder):
+def simulate(run, binary, folder, seconds=None):
     folder = os.path.join(folder, run.name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, 'words.mem'), 'w') as handle:
@@ -159,7 +159,11 @@ def simulate(run, binary, folder):
     command = ['vvp', '-n', binary, '+cycles=%d' % run.cycles, '+words=%d' % len(run.words),
                '+block_reset_at=%d' % run.block_reset_at, '+sync_delay=%d' % run.sync_delay,
                '+second_sync_delay=%d' % run.second_sync_delay, '+sync_width=%d' % run.sync_width]
-    result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    try:
+        result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=seconds)
+    except subprocess.TimeoutExpired:
+        return False, ['ran past %d s' % seconds]
     with open(os.path.join(folder, 'fourstate.log'), 'w') as handle:
         handle.write(result.stdout)
     lines = [line for line in result.stdout.splitlines() if line.strip()]

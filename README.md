@@ -80,7 +80,7 @@ The project's own checks (`make checks`) in the same release run, on its sign-of
 | clock skew per domain, flat block (SS / FF) | 100 ps | clk_f 97.4 / 76.4, clk_h 33.0 / 29.7, clk_q 88.9 / 63.4 ps |
 | skew at crossing registers, top and flat (SS / FF) | 100 ps | 81.8 / 51.3 ps top, 81.8 / 52.4 ps flat (clk_f `channel_hold_f[1]` to clk_q `partition_reset[1]` at SS) |
 | insertion delay from the port, flat (SS / FF) | 595 and 714 ps | clk_f 501.4 / 350.9, clk_h 519.1 / 363.1, clk_q 571.9 / 378.0 ps |
-| scan shift, four-state, layout, feed points | | pass: scan shift at both levels (partition 4 chains, 5,718 flops; top 36 chains, 52,191 flops), four-state on the RTL and the final netlists of both levels, layout (partition utilization 59.1%), feed points (300 VDD, 275 VSS) |
+| scan shift, four-state, layout, feed points | | pass: scan shift at both levels (partition 4 chains, 5,718 flops; top 36 chains, 52,191 flops), four-state on the RTL and the synthesized netlists of both levels (at the top's netlist the `traffic` run only, in that run; the check now reads the final netlists and runs all three top runs on both), layout (partition utilization 59.1%), feed points (300 VDD, 275 VSS) |
 
 `make -k -j1 checks` ran inside the release run (3 threads, 07:49 to 09:38 UTC on 2026-12-23): 156 checks passed, none failed.
 
