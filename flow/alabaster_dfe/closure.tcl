@@ -49,6 +49,13 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # pins, 15% over. Slew is repaired there to 20% under the limit.
 set route_slew_margin 20
 
+# Clock pins are repaired on the global route to 50 ps at SS. On the top of
+# bd7a72b the global route read 51.3 ps on the worst pin after that repair
+# (a leaf with two loads 45 um from its driver, across the band), and the
+# routed extraction 72.4 ps at SS, 67.8 ps at TT in sign-off. Over all 6,568
+# clock pins the routed figure is 0.95 of the global route's in the median.
+set clock_route_slew_target 50
+
 # repair_timing does not repair hold on the global route at the top: with
 # both corners loaded it chases the divided-clock latency trap, and one
 # pass over 1,310 endpoints had not finished after 7 minutes. The hold stage

@@ -42,13 +42,14 @@ set eco_crossing_table  $build/eco_crossings.tsv
 set eco_crossing_nets   {}
 
 # The same session judges clock-pin slew on the routed extraction. Sign-off
-# holds every clock pin to 60 ps at TT, about 76 ps at SS. The tree and global
-# route stages repair clock slew on estimates, and a rebuild of bd7a72b read
-# 67.8 ps at TT on one decoder register's clock pin once routed. The driver
-# of each clock pin over 66 ps at SS (about 52 ps at TT) gets its SLVT twin,
-# which has the same footprint and pins, so no wire changes, and the hold
-# sessions after it time the tree with the twins in place.
-set eco_clock_slew_target 66
+# holds every clock pin to 60 ps at TT. The tree and global route stages
+# repair clock slew on estimates, and a rebuild of bd7a72b read 67.8 ps at
+# TT (72.4 ps at SS here) on one decoder register's clock pin once routed,
+# where a long leaf wire sets the slew, so TT reads nearly as high as SS.
+# The driver of each clock pin over 60 ps at SS gets its SLVT twin, which has
+# the same footprint and pins, so no wire changes, and the hold sessions
+# after it time the tree with the twins in place.
+set eco_clock_slew_target 60
 set eco_clock_slew_rounds 2
 set eco_clock_slew_table  $build/eco_clock_slew.tsv
 
