@@ -1081,8 +1081,10 @@ Run                       clk_f edges  Content
 ``loop_low``              34,000       channel 0 at 160 ksym/s, tone at 0.8 of full scale, a correction every cycle
                                        from before the burst start, with leaps for two outputs per input, and channels
                                        1 to 3 at 1,280, 640 and 320 ksym/s
-``loop_high``             9,000        channels 2 and 6 at 5,120 ksym/s with corrections in alternate cycles, two
-                                       bursts on channel 2 with a 2-cycle guard and ``dm_ready`` low around the change
+``loop_high``             9,800        channels 2 and 6 at 5,120 ksym/s with corrections in alternate cycles, two
+                                       bursts on channel 2 with a 2-cycle guard and ``dm_ready`` low around the change,
+                                       and a second burst on channel 6 a few cycles after its first, with large
+                                       corrections just before it
 ``sync``                  11,000       invalid samples, syncs while ``rst_n`` is low, closed ports before the first
                                        sync, syncs in phase and 1, 2 and 3 edges late during a burst, a sync while a
                                        channel is held

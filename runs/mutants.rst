@@ -82,3 +82,42 @@ Runs that include the proof, on 2026-12-22: CI on a clean clone of d0a77d9 (17:3
 beside the release run) printed ``PASS  on-time mutant: no output differs (PDR, 0:00:04)``, and its sign-off
 mutants check caught 30 of 30 and 19 of 20 at the partition, with survivor 94 as above; the partition's sign-off
 in the clean-checkout run of cd5a831 (``release_1_0.rst``, section 8) gave the same 30 of 30 and 19 of 20.
+
+5. Survivors after the data-fault mends
+=======================================
+
+The draw changed with the RTL of 87938ca. Two control mutants survived that no
+case kills, and a search for one found none:
+
+=========  ==============================================================  ================================================
+Level      Mutant                                                          Why no legal input shows it (reasoning, not
+                                                                           a proof)
+=========  ==============================================================  ================================================
+partition  ``dfe_resampler.v:310``, ``u_resampler.out_current`` stuck at   Resampler inputs are at least 4 q-edges apart,
+           1                                                               so an older burst's flag inside the resampler
+                                                                           at a load is always followed by a newer flag,
+                                                                           which restarts the halfband's phase and drops
+                                                                           the older one before the gain stage.
+top        ``dfe_shaping_fir.v:87``, the value after ``pair_first <=       The inverted mux output toggles ``pair_first``
+           in_first`` inverted, channel 6                                  on edges without a load, so a pair gets the
+                                                                           wrong flag only when its two samples reach the
+                                                                           FIR an odd number of edges apart. That needs a
+                                                                           double resampler output from a correction
+                                                                           before the first beat, which the top never
+                                                                           forwards.
+=========  ==============================================================  ================================================
+
+Directed tries on 2026-12-24, none of them kept: four more starts in
+``partition_cut`` 1 to 4 edges after the older flag was made (the model's
+trace showed the flag in the resampler at each load), and a scratch run of 36
+start pairs, 5 of them with double outputs from corrections, passed on the RTL
+and on the resampler mutant made by hand. The FIR mutant made by hand in
+channel 6, and in all eight channels, passed all 12 top runs and all 7
+partition runs; every begun burst in the top's cases has its first pair 8,
+12, 16, 48, 96, 192 or 512 edges apart. A partition case with corrections
+right after a start could tell the FIR mutant apart at the partition, where
+the draw has not picked it. Neither survivor has a formal proof such as the
+on-time mutant's in section 4, so both stay listed as open. Coverage and
+mutants at both levels on 87938ca (2 threads): partition 30 of 30 and 18 of
+20 (survivor 93 above and the on-time mutant, ``dfe_output.v:151`` now), top
+30 of 30 and 19 of 20.
