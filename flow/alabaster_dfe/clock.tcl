@@ -470,6 +470,7 @@ proc align_crossings {} {
 
 proc align_tree {} {
     global clock_partition_report clock_partition_view trunk_align_offset clock_delay_cell clock_insertion_cap clock_root_gates
+    global clock_f_route_allowance
     set chip_block [ord::get_db_block]
     set inside [partition_register_latency $clock_partition_report $clock_partition_view]
     set inside_spread [expr {[dict get $inside clk_q] - [dict get $inside clk_f]}]
@@ -498,10 +499,11 @@ proc align_tree {} {
         lassign [dict get $figures clk_f] f_low f_mean f_high
         lassign [dict get $figures clk_q] q_low q_mean q_high
         set spread [expr {$q_mean - $f_mean}]
-        if {$spread < $inside_spread - $trunk_align_offset && $q_high + 20 < $cap_q} {
+        set spread_target [expr {$inside_spread - $clock_f_route_allowance}]
+        if {$spread < $spread_target - $trunk_align_offset && $q_high + 20 < $cap_q} {
             set loads $gates
             lappend moved clk_q
-        } elseif {$spread > $inside_spread + $trunk_align_offset && $f_high + 20 < $cap_f} {
+        } elseif {$spread > $spread_target + $trunk_align_offset && $f_high + 20 < $cap_f} {
             set loads $register_root
             lappend moved clk_f
         } else {
@@ -510,8 +512,8 @@ proc align_tree {} {
         insert_delay $loads clock_align_spread_$added
         estimate_parasitics -placement
     }
-    puts [format "align: %d buffers (%s) for the clk_f to clk_q spread, top clk_f mean %.1f ps, clk_q mean %.1f ps, partition spread %.1f ps" \
-        $added [join $moved ,] $f_mean $q_mean $inside_spread]
+    puts [format "align: %d buffers (%s) for the clk_f to clk_q spread, top clk_f mean %.1f ps, clk_q mean %.1f ps, partition spread %.1f ps, target %.1f ps" \
+        $added [join $moved ,] $f_mean $q_mean $inside_spread $spread_target]
 
     # Top tree against the trunk
     set port_net [[$chip_block findBTerm clk_f] getNet]

@@ -18,6 +18,14 @@ set trunk_cells         {root BUFx16f_ASAP7_75t_SL run BUFx16f_ASAP7_75t_SL cent
 set trunk_repeaters     1
 set clock_sram_buffer   BUFx6f_ASAP7_75t_L
 set trunk_align_offset  20
+# The top's own clk_f registers read about 50 ps earlier on the routed
+# extraction than on the tree's placement estimates, and the partitions'
+# registers do not move: on the top of bd7a72b, 449.1 / 458.6 / 471.7 ps at
+# the tree and 398.0 to 410.0 ps routed for 120 of its 128 clk_f registers,
+# against 459.3 to 526.3 ps in the partitions, 128.3 ps of flat clk_f skew at
+# SS (limit 100). The tree therefore sets the top's clk_f that much later
+# against its clk_q than the partitions' spread.
+set clock_f_route_allowance 50
 set gate_tolerance      24
 set clock_insertion_cap {clk_f 595 clk_q 714}
 # Sign-off holds every clock pin to 60 ps at TT, which is about 76 ps at SS.
