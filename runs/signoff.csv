@@ -14,16 +14,16 @@ alabaster_dfe,setup_slack_ns,0.041664
 alabaster_dfe,synth_cells,18893
 alabaster_dfe,timed_endpoints,28700
 alabaster_dfe,wire_length_um,426834
-dfe_channel,cell_area_um2,6050.92
+dfe_channel,cell_area_um2,6074.25
 dfe_channel,core_area_um2,10307.2
 dfe_channel,die_area_um2,10753.3
 dfe_channel,excepted_endpoints,8
 dfe_channel,exceptions,4
-dfe_channel,hold_slack_ns,0.008527
+dfe_channel,hold_slack_ns,0.007175
 dfe_channel,multicycles,3
 dfe_channel,period_ns,0.8889
-dfe_channel,power_mw,10.3313
-dfe_channel,setup_slack_ns,0.036836
-dfe_channel,synth_cells,41371
-dfe_channel,timed_endpoints,23042
-dfe_channel,wire_length_um,130811
+dfe_channel,power_mw,10.3598
+dfe_channel,setup_slack_ns,0.031483
+dfe_channel,synth_cells,41482
+dfe_channel,timed_endpoints,23110
+dfe_channel,wire_length_um,134634
