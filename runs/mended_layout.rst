@@ -1,0 +1,111 @@
+================================================
+Clean-checkout run of the mended design, 5d070ba
+================================================
+
+1. Run
+======
+
+5d070ba holds the RTL mends of 87938ca, the flow changes of f61c135 and
+f24a14a and the clk_f allowance of 5d070ba (``data_faults.rst``,
+``top_clock_margin.rst``). One ``make -j2 signoff`` of a clean clone, in an
+empty build folder under /var/cache, started at 04:27:26 UTC on 2026-12-24
+with an empty HOME, ``env -i`` (PATH, PYTHON_EXE, FLOW_HOME, PDK_ROOT), nice
+5 and the Makefile's thread counts. Two earlier starts, of f61c135 and
+f24a14a, were stopped within the partition's flow when the clock findings of
+``top_clock_margin.rst`` came in, and their folders emptied.
+
+Time per stage (``scripts/run_times.py`` on the run's folder and log, read
+at 07:10):
+
+===========================================  ===============  ================  =========  ==========
+Stage                                        Partition start  Partition length  Top start  Top length
+===========================================  ===============  ================  =========  ==========
+synthesis                                    04:27:28         0:01:20           04:27:28   0:00:12
+link                                         04:28:49         0:00:05           04:55:03   0:00:08
+floorplan                                    04:28:55         0:00:06           04:55:11   0:00:07
+power grid                                   04:29:02         0:00:01           04:55:19   0:00:01
+placement and scan stitching                 04:29:03         0:03:12           04:55:21   0:03:23
+clock tree and repair                        04:32:17         0:04:24           04:58:46   0:06:43
+global route and its repair                  04:36:41         0:02:17           05:05:29   0:04:20
+hold and clock-pin slew on the global route  04:38:59         0:00:00           05:09:51   0:01:18
+detailed route                               04:39:00         0:13:01           05:11:11   1:52:10
+routed ECO                                   04:52:03         0:00:44           07:03:21   (running)
+final netlist, DEF, SPEF and reports         04:52:48         0:00:24
+GDS                                          04:52:51         0:00:59
+views (LEF, Liberty at SS, TT and FF)        04:53:44         0:01:18
+sign-off                                     04:53:51         0:17:57
+===========================================  ===============  ================  =========  ==========
+
+2. Partition
+============
+
+The partition's placement session mirrored 13,707 instances and its route
+went 9,043, 954, 534, 24, 1, 1 and 0. Its sign-off (04:53:51 to 05:11:48, 3
+threads) failed on one item of ``record``: wire length 134,634 um against
+the 130,811 um of ``runs/signoff.csv``, 2.9% over, from the new registers of
+the mends and the new mirroring. Every other check passed. ``signoff run
+--record`` on the same build (05:24 to 05:54) gave SIGNOFF PASS, 27 passed,
+and its figures are in ``runs/signoff.csv`` from 1c1a1d1.
+
+=========================  ===============================================================
+Figure                     Partition of 5d070ba
+=========================  ===============================================================
+setup slack                +31.5 ps at SS (``u_front.sample[0]`` to the mixer), +282.0 TT
+hold slack                 +7.2 ps (the record's figure); +12.4 ps at SS
+clock slew at TT           28.7 ps, 0 of 5,736 pins over 60 ps
+port skew at SS            clk_f 3.4 ps, clk_q 14.3 ps, clk_h 3.5 ps
+static IR drop             VDD 0.103% (0.724 mV), VSS 0.108%
+power at TT                10.36 mW
+signal slew                worst 0.244 ns at SS (limit 0.32)
+routing, DRC, LVS          0 violations, pass, pass
+coverage                   lines 99.67%, branches 96.13%
+mutants                    100% and 90% (18 of 20 control)
+cells                      41,482 synthesized, 5,735 flops
+=========================  ===============================================================
+
+3. Top through the detailed route
+=================================
+
+===================================  ===========================================================================
+Stage                                Result (flow's own reports)
+===================================  ===========================================================================
+placement and mirroring              20,163 cells, 72.0%; the mirroring session mirrored 7,946 instances;
+                                     clk_f +64.7 ps, clk_q -30.1 ps at SS on placement estimates
+clock tree and repair                four delay cells at the clk_f register root for the allowance: top clk_f
+                                     500.1 / 506.2 / 522.9 ps, clk_q 502.8 / 522.5 / 539.1 ps, partition pins
+                                     281.1 to 282.5 ps; crossing registers 33.9 ps behind clk_q at worst, no
+                                     round; clk_f +185.9 ps, clk_q +63.0 ps
+global route and its repair          72.7%; clk_f +11.8 ps, clk_q -128.9 ps (one endpoint)
+hold and clock-pin slew              clock nets over 50 ps at SS: 43 (worst 99.8 ps), then 23, 5 and 0 (worst
+                                     49.9 ps) in three rounds, 35 copies and buffers; 3,998 delay cells on
+                                     3,967 nets, none short of its target; clk_q -42.9 ps at SS (one endpoint)
+detailed route                       15,839 violations after pass 0, then 4,179, 3,626, 1,489, 1,214, 972, 852,
+                                     807, 656, 450, 278, 88, 67, 22, 18, 14, 14, 13, 12, 12, 12, 4, 4, 4 and 4
+                                     after the 25th and last pass, 1 h 51 min on 12 threads
+routed ECO, crossing session         17 crossing registers, worst 81.2 ps behind clk_q at SS, no cell; no clock
+                                     pin over 60 ps at SS on the routed extraction, no SLVT swap
+===================================  ===========================================================================
+
+The one setup miss on the global route and after the hold stage is a scan
+link in functional mode: the lockup latch ``scan_lockup_0_0`` (clk_f,
+falling edge) to ``SI`` of ``ctl_data[155]`` (clk_q). The run of e208740 had
+the same link at -6.9 ps at that stage and passed sign-off; the clk_f
+allowance sets this latch about 50 ps later on the estimates, and the routed
+tree takes about as much back (``top_clock_margin.rst``, section 3). The
+sign-off judges it.
+
+The four markers left after the detailed route lie at the band's hot spot
+in front of the coefficient store's pin edge, as in the run of e208740: a
+short between ``_07153_`` and ``net2808`` on M2 at (229.68, 122.89) um, a
+short between ``_14277_`` and VDD on M3 at (228.33, 125.0) um, and two M3
+spacing markers against VSS at x = 228.23 um.
+
+4. State at the time of this record
+===================================
+
+The run was in the top's routed ECO. The top's sign-off, the project checks
+and the hand-off views had not run, so the clock-slew and flat clk_f skew
+targets, the top's setup on the scan link above and the top's record are
+not judged here. The top's ``runs/signoff.csv`` figures are release 1.0's;
+the top's record check will move with this layout and needs ``--record`` on
+its build before a release run of the mended design can pass it.

@@ -10,6 +10,12 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 
 ## Status
 
+The RTL of release 1.0 has three data faults, mended from 87938ca on (`runs/data_faults.rst`): a burst started just before the open burst's first beat was paired from the old burst's samples, the first beat of a cut burst enabled corrections for the burst that cut it, and a channel reset lost a coefficient commit that STATUS already showed as done. The mended design has no release yet.
+
+* Its clean-checkout run, of 5d070ba, started at 04:27:26 UTC on 2026-12-24 (`runs/mended_layout.rst`). The partition's sign-off failed only on `record` (wire length 2.9% over the recorded figure); with its figures renewed by `signoff run --record` on that build (1c1a1d1) the partition gave SIGNOFF PASS, 27 passed. The top had routed in detail (4 markers at the band's hot spot after 25 passes) and was in its routed ECO when these documents were written; its sign-off, the project checks and the hand-off views had not run.
+* The top's `runs/signoff.csv` figures are release 1.0's, so a release of the mended design needs the top's `--record` on a completed build and then a clean-checkout run of the commit that holds it.
+* `make signoff` now exits 1 unless both levels give SIGNOFF PASS and the project checks and hand-off views pass, and its last line names what stopped it.
+
 **Release 1.0 is declared on commit e208740.** One `make -j2 signoff` of a clean checkout of e208740, in an empty build folder at the Makefile's thread counts, gave SIGNOFF PASS at both levels, passed the project checks and the hand-off read-back, and `signoff run --release` passed at both levels on its build (`runs/release_1_0.rst`, section 10).
 
 * The run started at 23:18:40 UTC on 2026-12-22. It was stopped between stages after the top's detailed route (03:54) and resumed in the same folder on the same machine at 05:25:53 on 2026-12-23. make then redid the routed ECO and everything after it, and the partition's sign-off. It ended at 11:03:56 with the lines `signoff dfe_channel: PASS`, `signoff alabaster_dfe: PASS`, `project checks: PASS` and `hand-off views: PASS`.
@@ -88,12 +94,16 @@ The project's own checks (`make checks`) in the same release run, on its sign-of
 
 Closed on the top against the sign-off of 3aa9d25 (its figures then, in brackets): hold in both modes (-49.0 ps on 194 endpoints at FF), clock slew at TT (242.6 ps on 40 pins), the clk_f port skew at `q_phase_east` (73.3 ps against 44.4), levels, the partition-pin comparison of review finding R1 (876 of 3,904 pins over 20 ps), and, in the project checks, the skew at crossing registers (123.3 ps at SS). The path to each is in `runs/release_1_0.rst` and the records it names.
 
-Open, each with its figure (no sign-off check fails, and `signoff/pending` is empty):
+Closed since release 1.0: the three data faults (87938ca, each with a case that fails on e208740's RTL), the sign-off target that exited 0 on SIGNOFF OPEN, and four-state simulation of the final netlists with all three top runs (f61c135; tried on the routed partition and a stand-in top netlist written from the hold stage, not yet on a routed top). The top's placement now mirrors in a session of its own (f61c135), which gave byte-identical placements in three runs. Two clock targets that a rebuild of bd7a72b missed on its other placement outcome have fixes in f24a14a and 5d070ba (`runs/top_clock_margin.rst`): clock pins repaired to 50 ps at SS on the global route, with an SLVT swap on the routed extraction over 60 ps, and the top's clk_f registers set 50 ps later at the tree, since the routed tree puts them that much earlier (flat clk_f skew 128.3 ps on that rebuild). Only the run of the mended design can show whether they hold.
 
+Open, each with its figure (release 1.0 passed every sign-off check; `signoff/pending` is empty):
+
+* The mended design's release: the run of 5d070ba had not reached the top's sign-off, the project checks or the hand-off views (above). At the hold stage its one setup miss was the scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]` in functional mode, -42.9 ps at SS on the global route's estimates, where release 1.0 had -6.9 ps on a similar link; the clk_f allowance puts that latch about 50 ps later on the estimates.
+* Two control mutants of the new draw survive, with reasoning but no proof that no legal input shows them: the resampler's `out_current` stuck at 1 (partition) and `pair_first`'s mux output inverted in channel 6's shaping FIR (top) (`runs/mutants.rst`, section 5).
 * The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) has run only on a copy of a build folder (0 violations in five passes, 55 min on 12 threads); the release run's ECO did not meet the error, so the loop has not met the real router in a full run.
-* The top's placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of the top can part from the release run's layout from there on (`runs/release_1_0.rst`, section 10.2). Fixing it changes the flow and needs a new release run.
+* Release 1.0's top placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of e208740 can part from its layout from there on (`runs/release_1_0.rst`, section 10.2). The mirroring session of f61c135 has not yet been seen to repeat in two full runs.
 * Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 pads) where the last route's markers name VDD. In the release run that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). The sign-off judged the grid without them (VDD 1.408% for the whole top). Read from its node voltages, the worst drop within 5 um of the spot is 5.64 mV (0.806%), no more than in the band 10.8 and 21.6 um to its west; the drop with the stacks in place was not computed (`doc/integration.rst`, section 5.1).
-* Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:140` survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
+* Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:151` (line 140 in release 1.0) survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
 * The memories' clock arrival: before repair the coefficient store misses hold by up to 63.9 ps at FF (228 of its 264 input pins), and hold repair grows the cells in its inputs' fan-in cone from 251 to 1,856, in the channel in front of its pin edge (`runs/sram_clock_arrival.rst`, clean-checkout run of cd5a831). Sign-off passes with it; it is the next job after 1.0.
 
 ## Hand-off views
@@ -123,17 +133,17 @@ The Makefile builds both levels in stages under `build/`, and each target below 
 | Command | Result |
 |---|---|
 | `make synth` | synthesis |
-| `make place` | floorplan, power grid, global placement and scan stitching |
+| `make place` | floorplan, power grid, global placement and scan stitching, then mirroring in a session of its own |
 | `make cts` | clock tree (at the top, with the sinks' slew repaired before the alignment with the partitions) |
 | `make route` | global routing and its repair |
-| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction, then delay cells for hold, chosen from slack judged one mode and one corner a session; an instance whose pin the router cannot set up in a worker, `DRT-1231`, is moved by one site and the session run again), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
+| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction and SLVT twins for the drivers of clock pins over 60 ps at SS there, then delay cells for hold, chosen from slack judged one mode and one corner a session; an instance whose pin the router cannot set up in a worker, `DRT-1231`, is moved by one site and the session run again), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
 | `make gds` | GDS |
 | `make abstract` | the routed partition's LEF and Liberty views for the top |
-| `make -j2 signoff` | every level rebuilt to GDS, the sign-off of both levels (the partition's beside the top's flow), then the project's own checks and the hand-off views, and a verdict line per level |
+| `make -j2 signoff` | every level rebuilt to GDS, the sign-off of both levels (the partition's beside the top's flow), then the project's own checks beside the hand-off views, a verdict line per level, and `signoff: PASS` only if both levels give SIGNOFF PASS and the checks and views pass (exit 1 otherwise, with what stopped it) |
 
 ## Test
 
-CI runs `.ci/run`, which calls `make ci` and then `tests/mutants/on_time_proof.sh`. That target runs the sign-off's lock, design, bench, coverage and mutants checks on both levels, the partition's flow through global placement with the floorplan check, and the early sign-off of both levels.
+CI runs `.ci/run`, which calls `make ci` and then `tests/mutants/on_time_proof.sh`. That target runs the sign-off's lock, design, bench, coverage and mutants checks on both levels, the partition's flow through global placement with the floorplan check, the early sign-off of both levels, and `tests/checks/signoff_gate_fails.sh`, which runs the `signoff` target on stub levels and expects every verdict but SIGNOFF PASS to stop it.
 
 ## Documents
 

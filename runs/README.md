@@ -92,3 +92,12 @@ reached by that run.
 | IR at the removed stacks (07:48, 2026-12-23) | `scripts/ir_spot.py` on the top sign-off's `ir/VDD.voltage.csv` and `ir/VSS.voltage.csv` | alabaster_dfe | VDD worst 5.64 mV (0.806%) within 5 um of (228.372, 124.47) um, 5.12 and 5.73 mV in windows 10.8 and 21.6 um west; VSS 4.18 mV | n/r | n/r | n/r | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 10.4 |
 | release, hand-off views (09:38 to 11:04, 2026-12-23) | e208740, same run, `make -j1 handoff`, 12 threads | both | every view written, read-back PASS at both levels (model against flat within 20.1 ps at SS on the block, tolerance 25); run ended with every verdict line PASS | +43.9 (block port budgets, SS) | 0 | +58.2 (block port budgets, SS) | n/r | n/r | n/r | [release_1_0](release_1_0.rst), section 10.7 |
 
+| bd7a72b rebuilt (02:26 to 04:00, 2026-12-24) | bd7a72b, `make cts-alabaster_dfe` then `make final-alabaster_dfe`, Makefile threads; from 03:53 its routed ECO read f61c135's crossings.tcl; stopped in the ECO's repair session | both | partition final; top detailed route 0 violations after 8 passes (46 min), 7,820 instances mirrored | top clk_q -42.9 at the hold stage (scan link) | n/r | n/r | 0 | 0 router violations | 73.0% | [top_clock_margin](top_clock_margin.rst) |
+| flat clock probe (04:05, 2026-12-24) | that top's routed database and flow extraction, partition final views, `scripts/clock_tree.tcl` flat at SS | both | flat clk_f skew 128.3 ps (top registers from 398.0 ps, partitions to 526.3 ps) | n/r | n/r | n/r | n/r | n/r | n/r | [top_clock_margin](top_clock_margin.rst) |
+| split placement, three runs (ended by 03:14, 2026-12-24) | f61c135's place.tcl and mirror.tcl on bd7a72b's top pdn.odb, 12 and 1 threads | alabaster_dfe | placement and mirroring, 7,820 mirrored each time, place_legal.odb and place.odb byte-identical | n/r | n/r | n/r | n/r | n/r | n/r | [top_clock_margin](top_clock_margin.rst) |
+| tree with the clk_f allowance (04:22, 2026-12-24) | 5d070ba's clock.tcl and closure.tcl on bd7a72b's split placement, 4 threads | alabaster_dfe | tree stage only: top clk_f 496.5 / 506.1 / 521.4 ps | n/r | n/r | n/r | n/r | n/r | n/r | [top_clock_margin](top_clock_margin.rst) |
+| CI (03:53 to 04:15, 2026-12-24) | f61c135, clean clone, empty HOME, `.ci/run` at nice 10 | both | CI, exit 0 | n/r | n/r | n/r | n/r | n/r | n/r | |
+| CI (04:29 to 04:45, 2026-12-24) | cf71e72, clean clone, empty HOME, `.ci/run` at nice 10 beside the run below | both | CI, exit 0 | n/r | n/r | n/r | n/r | n/r | n/r | |
+| mended design, partition (04:27 to 05:12, 2026-12-24) | 5d070ba, clean clone, `make -j2 signoff` | dfe_channel | full flow and sign-off, SIGNOFF FAIL on record only (wire length 2.9% over) | +31.5 / +239.6 / +372.6 | 0 | +7.2 | 0 | 0 router violations, drc pass | 59.3% | [mended_layout](mended_layout.rst) |
+| partition record (05:24 to 05:54, 2026-12-24) | that build, `signoff run --record`, 3 threads | dfe_channel | sign-off, SIGNOFF PASS, figures in runs/signoff.csv (1c1a1d1) | +31.5 | 0 | +7.2 | 0 | drc pass | 6,074.2 | [mended_layout](mended_layout.rst) |
+| mended design, top (from 04:55, 2026-12-24) | 5d070ba, same run | alabaster_dfe | detailed route, 4 markers after 25 passes (1 h 51 min); routed ECO running at the time of the record | -42.9 (clk_q, hold stage, scan link) | -42.9 | n/r | 0 | 4 router markers | 73.0% at the hold stage | [mended_layout](mended_layout.rst) |
