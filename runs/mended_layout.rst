@@ -100,12 +100,33 @@ short between ``_07153_`` and ``net2808`` on M2 at (229.68, 122.89) um, a
 short between ``_14277_`` and VDD on M3 at (228.33, 125.0) um, and two M3
 spacing markers against VSS at x = 228.23 um.
 
-4. State at the time of this record
-===================================
+4. Routed ECO: DRT-1231 on a new pin at every try
+=================================================
 
-The run was in the top's routed ECO. The top's sign-off, the project checks
-and the hand-off views had not run, so the clock-slew and flat clk_f skew
-targets, the top's setup on the scan link above and the top's record are
-not judged here. The top's ``runs/signoff.csv`` figures are release 1.0's;
-the top's record check will move with this layout and needs ``--record`` on
-its build before a release run of the mended design can pass it.
+The ECO's hold sessions chose 19 delay cells on 19 nets. Each repair session
+then stopped with ``DRT-1231`` on a pin of an untouched net, and the retry
+moved that pin's instance by one site and ran again, four times (07:03 to
+08:25), each time on another pin:
+
+=====  ==============================================================  =========
+Try    Pin without access point                                        Move
+=====  ==============================================================  =========
+1      ``cfg_out_valid$_SDFF_PP0_/SE``                                 -0.054 um
+2      ``u_scheduler.channel[2].u_queue.entry_length[3][3]/SE``        +0.054 um
+3      ``u_arbiter.channel[0].u_fifo.entry[3][5]``                     +0.054 um
+4      ``u_arbiter.channel[1].u_fifo.entry[2][52]/SI``                 (none left)
+=====  ==============================================================  =========
+
+make then stopped the stage (``ECO shift: the route still stops after four
+moves``), so the top has no final database, no GDS and no sign-off. The
+project checks and the hand-off views ran on what existed and failed, and
+the sign-off target ended, as it must, with ``signoff: stopped by sign-off
+levels (make FAIL), dfe_channel (SIGNOFF FAIL), alabaster_dfe (no
+report.json), project checks (FAIL), hand-off views (FAIL)`` at 08:29:38.
+The partition's FAIL is the record item of section 2, renewed since.
+
+The one-site move is therefore no cure: the error moves to another pin. The
+kit's closing notes describe a cure met on this machine, destroying the
+failing pins' nets' wires as well and routing again, which the ECO does not
+do yet. The clock-slew and flat clk_f skew targets, the scan link's setup
+and the top's record remain unjudged on the mended design.

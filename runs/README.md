@@ -100,4 +100,4 @@ reached by that run.
 | CI (04:29 to 04:45, 2026-12-24) | cf71e72, clean clone, empty HOME, `.ci/run` at nice 10 beside the run below | both | CI, exit 0 | n/r | n/r | n/r | n/r | n/r | n/r | |
 | mended design, partition (04:27 to 05:12, 2026-12-24) | 5d070ba, clean clone, `make -j2 signoff` | dfe_channel | full flow and sign-off, SIGNOFF FAIL on record only (wire length 2.9% over) | +31.5 / +239.6 / +372.6 | 0 | +7.2 | 0 | 0 router violations, drc pass | 59.3% | [mended_layout](mended_layout.rst) |
 | partition record (05:24 to 05:54, 2026-12-24) | that build, `signoff run --record`, 3 threads | dfe_channel | sign-off, SIGNOFF PASS, figures in runs/signoff.csv (1c1a1d1) | +31.5 | 0 | +7.2 | 0 | drc pass | 6,074.2 | [mended_layout](mended_layout.rst) |
-| mended design, top (from 04:55, 2026-12-24) | 5d070ba, same run | alabaster_dfe | detailed route, 4 markers after 25 passes (1 h 51 min); routed ECO running at the time of the record | -42.9 (clk_q, hold stage, scan link) | -42.9 | n/r | 0 | 4 router markers | 73.0% at the hold stage | [mended_layout](mended_layout.rst) |
+| mended design, top (04:55 to 08:29, 2026-12-24) | 5d070ba, same run | alabaster_dfe | detailed route, 4 markers after 25 passes (1 h 51 min); routed ECO stopped on DRT-1231 after four one-site moves, each on a new pin; no sign-off | -42.9 (clk_q, hold stage, scan link) | -42.9 | n/r | 0 | 4 router markers | 73.0% at the hold stage | [mended_layout](mended_layout.rst) |
