@@ -179,23 +179,23 @@ $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 # delay cells for the crossing registers' clock pins, which the later
 # sessions put in.
 # A repair session whose route stops on a pin without access point in a
-# worker (DRT-1231) exits with status 3 after listing that pin's instance in
-# eco_shift.txt, and runs again with the instance moved by a site.
+# worker (DRT-1231) exits with status 3 after listing that pin's net in
+# eco_reroute.txt, and runs again with that net's wires destroyed as well.
 $(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
         $(wildcard flow/$(1)/crossings.tcl) flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
-	rm -f $(BUILD)/$(1)/eco_shift.txt
+	rm -f $(BUILD)/$(1)/eco_reroute.txt
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_extract.log flow/lib/eco.tcl
 	$(if $(wildcard flow/$(1)/crossings.tcl),BLOCK=$(1) ECO_STEP=crossings $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_crossings.log flow/lib/eco.tcl)
 	$(if $(HOLD_ECO.$(1)),flow/lib/eco_slack.sh $(1))
-	for try in 1 2 3 4; do \
+	for try in 1 2 3 4 5 6; do \
 	    BLOCK=$(1) ECO_STEP=repair $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl; status=$$$$?; \
 	    [ $$$$status -eq 3 ] || exit $$$$status; \
 	    cp $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_try$$$$try.log; \
 	done; \
-	echo "ECO shift: the route still stops after four moves"; exit 1
+	echo "ECO reroute: the route still stops after six sessions"; exit 1
 
 # Markers of the last route against the power grid (flow/lib/markers.tcl),
 # where FINISH_FROM names that stage

@@ -579,8 +579,8 @@ Item                       Figure                                              R
 placement repeatability    the top's placement stage has two outcomes on the   release run and four reruns of the stage; a flow
                            same inputs (``optimize_mirroring`` mirrors 7,820   change, then a new release run
                            or 7,821 instances)
-routed ECO retry           the one-site move for ``DRT-1231`` has not met the  release run (the error did not come up); trial on
-                           router in a full run                                a copy of a build folder only
+routed ECO retry           the one-site move for ``DRT-1231`` failed in the    the nets at worker edges and the failing nets are
+                           run of 5d070ba (four tries, four pins)              routed anew instead; not yet met in a full run
 grid vias at the store     12 VDD vias and pads removed (section 5.1); drop    release run; the memories' clock arrival is the
                            with them in place not computed                     next job
 =========================  ==================================================  ==================================================

@@ -54,88 +54,124 @@ report_corners eco_before
 # ----------------------------------------------------------------------------
 # Pins that the router cannot set up (DRT-1231)
 # ----------------------------------------------------------------------------
-# The detailed router stops with DRT-1231 where it sets up a pin in a worker's
-# box that holds none of the pin's access points. In the top's ECO of cd5a831
-# that was a scan flop's SE pin, whose M2 shape reaches 5 nm across the edge
-# of a worker box (runs/release_1_0.rst, section 8). The session then writes
-# the pin's instance to eco_shift.txt and exits with status 3; the Makefile
-# runs it again, and the new session moves each listed instance by one
-# placement site (west, else east, else two sites) before routing, and routes
-# the nets on its pins anew. An instance listed twice stops the stage.
-set eco_shift_file $build/eco_shift.txt
+# The detailed router stops with DRT-1231 where it sets up a routed net's pin
+# in a worker's box that holds part of the pin but none of its access points.
+# In the top's ECO of cd5a831 that was a scan flop's SE pin whose shape
+# reaches 5 nm across the edge of a pass-0 worker, with its via 9 nm inside
+# the neighbouring one (runs/release_1_0.rst, section 8); moving the pin's
+# instance by a site only moved the stop to another pin (runs/mended_layout.rst,
+# section 4). A net without wires is routed from its guides, as in the first
+# detailed route, which set these pins up without error. So:
+# - before routing, the wires of every net are destroyed that has a pin
+#   across the edge of a pass-0 worker (7 gcells) with each of its preferred
+#   access points within eco_edge_reach of that edge;
+# - should the route still stop on DRT-1231, the session writes the pin's net
+#   to eco_reroute.txt and exits with status 3; the Makefile runs it again,
+#   and the new session destroys the wires of the listed nets as well. A net
+#   listed twice stops the stage.
+set eco_reroute_file $build/eco_reroute.txt
+set eco_edge_reach   [ord::microns_to_dbu 0.1]
+set eco_worker_gcells 7
 
-proc eco_shift_names {} {
-    global eco_shift_file
-    if {![file exists $eco_shift_file]} { return {} }
-    set file [open $eco_shift_file]
+proc eco_reroute_names {} {
+    global eco_reroute_file
+    if {![file exists $eco_reroute_file]} { return {} }
+    set file [open $eco_reroute_file]
     set names [split [string trim [read $file]] \n]
     close $file
     return $names
 }
 
-# Whether the instance's box, moved by dx (dbu), stays in its row and
-# overlaps no other instance
-proc eco_shift_free {inst dx} {
-    set block [ord::get_db_block]
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] + $dx}]
-    set x2 [expr {[$box xMax] + $dx}]
-    set y1 [$box yMin]
-    set y2 [$box yMax]
-    set in_row 0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] == $y1 && [$row_box xMin] <= $x1 && [$row_box xMax] >= $x2} {
-            set in_row 1
-        }
+# Edges of the pass-0 workers along one axis: every seventh gcell line
+proc eco_worker_edges {lines} {
+    global eco_worker_gcells
+    set edges {}
+    for {set i $eco_worker_gcells} {$i < [llength $lines]} {incr i $eco_worker_gcells} {
+        lappend edges [lindex $lines $i]
     }
-    if {!$in_row} { return 0 }
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < $x2 && [$other_box xMax] > $x1 && [$other_box yMin] < $y2 && [$other_box yMax] > $y1} {
-            return 0
-        }
-    }
-    return 1
+    return $edges
 }
 
-proc eco_shift_listed {} {
+# The edges of a sorted list that lie strictly between lo and hi
+proc eco_edges_between {edges lo hi} {
+    set found {}
+    set i [lsearch -sorted -integer -bisect $edges $lo]
+    for {incr i} {$i < [llength $edges] && [lindex $edges $i] < $hi} {incr i} {
+        if {[lindex $edges $i] > $lo} { lappend found [lindex $edges $i] }
+    }
+    return $found
+}
+
+# Nets with a pin across a pass-0 worker edge and every preferred access
+# point near that edge; a pin without preferred access points counts too.
+proc eco_edge_nets {} {
+    global eco_edge_reach
     set block [ord::get_db_block]
-    set moved 0
-    foreach name [eco_shift_names] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO shift: no instance $name"
-        }
-        set width [[[$inst getMaster] getSite] getWidth]
-        set done 0
-        foreach dx [list [expr {-$width}] $width [expr {-2 * $width}] [expr {2 * $width}]] {
-            if {![eco_shift_free $inst $dx]} continue
-            lassign [$inst getLocation] x y
-            $inst setLocation [expr {$x + $dx}] $y
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
-                    lappend ::eco_touched_nets $net
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "ECO edge pins: the database has no gcell grid"
+    }
+    set x_edges [eco_worker_edges [lsort -integer [$grid getGridX]]]
+    set y_edges [eco_worker_edges [lsort -integer [$grid getGridY]]]
+    set nets {}
+    set pins 0
+    set no_access 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
+            if {[$net getWire] eq "NULL"} continue
+            set box [$iterm getBBox]
+            set crossed_x [eco_edges_between $x_edges [$box xMin] [$box xMax]]
+            set crossed_y [eco_edges_between $y_edges [$box yMin] [$box yMax]]
+            if {[llength $crossed_x] + [llength $crossed_y] == 0} continue
+            set points [$iterm getPrefAccessPoints]
+            set near 0
+            if {[llength $points] == 0} {
+                set near 1
+                incr no_access
+            }
+            foreach point $points {
+                set px [[$point getPoint] x]
+                set py [[$point getPoint] y]
+                foreach edge $crossed_x {
+                    if {abs($px - $edge) <= $eco_edge_reach} { set near 1 }
+                }
+                foreach edge $crossed_y {
+                    if {abs($py - $edge) <= $eco_edge_reach} { set near 1 }
                 }
             }
-            puts [format "ECO shift: %s moved by %.3f um" $name [ord::dbu_to_microns $dx]]
-            set done 1
-            break
+            if {$near} {
+                dict set nets [$net getName] $net
+                incr pins
+            }
         }
-        if {!$done} {
-            error "ECO shift: no free site beside $name"
-        }
-        incr moved
     }
-    return $moved
+    puts "ECO edge pins: $pins pins across a pass-0 worker edge with access near it ($no_access without preferred access points), on [dict size $nets] nets"
+    return [dict values $nets]
 }
 
-# The detailed route of the ECO. On DRT-1231 it lists the pin's instance in
-# eco_shift.txt and exits with status 3; any other error stops the stage.
+# Nets listed by earlier sessions' DRT-1231 stops and nets with edge pins;
+# their wires are destroyed with the ECO's own nets.
+proc eco_reroute_nets {} {
+    set block [ord::get_db_block]
+    set nets [eco_edge_nets]
+    foreach name [eco_reroute_names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO reroute: no net $name"
+        }
+        lappend nets $net
+        puts "ECO reroute: $name, listed by an earlier route's DRT-1231, is routed anew"
+    }
+    lappend ::eco_touched_nets {*}$nets
+    return [llength $nets]
+}
+
+# The detailed route of the ECO. On DRT-1231 it lists the pin's net in
+# eco_reroute.txt and exits with status 3; any other error stops the stage.
 proc eco_detailed_route {args} {
-    global eco_shift_file
+    global eco_reroute_file
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
@@ -143,14 +179,21 @@ proc eco_detailed_route {args} {
     if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
         error $message
     }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    if {[lsearch -exact [eco_shift_names] $name] >= 0} {
-        error "ECO shift: $pin has no access point after its instance was moved"
+    # The router prints the database's names, escapes included.
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO reroute: DRT-1231 names $pin, which is no connected pin of the database"
     }
-    set file [open $eco_shift_file a]
+    set name [[$iterm getNet] getName]
+    if {[lsearch -exact [eco_reroute_names] $name] >= 0} {
+        error "ECO reroute: $pin has no access point although its net $name was routed anew"
+    }
+    set file [open $eco_reroute_file a]
     puts $file $name
     close $file
-    puts "ECO shift: $pin has no access point in a worker of the route; $name is listed for a move"
+    puts "ECO reroute: $pin has no access point in a worker of the route; its net $name is listed for routing anew"
     exit 3
 }
 
@@ -182,11 +225,13 @@ if {$eco_hold_fix} {
     foreach {inst status} $statuses {
         $inst setPlacementStatus $status
     }
-    set shifted [eco_shift_listed]
+    if {$inserted + $crossing_cells > 0} {
+        eco_reroute_nets
+    }
     eco_destroy_touched_wires
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-    if {$inserted + $crossing_cells + $shifted > 0} {
+    if {$inserted + $crossing_cells > 0} {
         eco_detailed_route \
             -output_drc $build/eco_drc.rpt \
             -droute_end_iter $detail_iterations \

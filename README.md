@@ -100,7 +100,7 @@ Open, each with its figure (release 1.0 passed every sign-off check; `signoff/pe
 
 * The mended design's release: the run of 5d070ba had not reached the top's sign-off, the project checks or the hand-off views (above). At the hold stage its one setup miss was the scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]` in functional mode, -42.9 ps at SS on the global route's estimates, where release 1.0 had -6.9 ps on a similar link; the clk_f allowance puts that latch about 50 ps later on the estimates.
 * Two control mutants of the new draw survive, with reasoning but no proof that no legal input shows them: the resampler's `out_current` stuck at 1 (partition) and `pair_first`'s mux output inverted in channel 6's shaping FIR (top) (`runs/mutants.rst`, section 5).
-* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) met the router in the run of 5d070ba and failed: four tries, four different pins. Destroying the failing pins' nets' wires and routing again is the next fix to try.
+* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) met the router in the run of 5d070ba and failed: four tries, four different pins. Its replacement destroys the wires of nets with a pin across a first-pass worker's edge before the route, and of any net the router still stops on, listed for the next session; it has not yet met the router in a full run.
 * Release 1.0's top placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of e208740 can part from its layout from there on (`runs/release_1_0.rst`, section 10.2). The mirroring session of f61c135 has not yet been seen to repeat in two full runs.
 * Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 pads) where the last route's markers name VDD. In the release run that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). The sign-off judged the grid without them (VDD 1.408% for the whole top). Read from its node voltages, the worst drop within 5 um of the spot is 5.64 mV (0.806%), no more than in the band 10.8 and 21.6 um to its west; the drop with the stacks in place was not computed (`doc/integration.rst`, section 5.1).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:151` (line 140 in release 1.0) survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
@@ -136,7 +136,7 @@ The Makefile builds both levels in stages under `build/`, and each target below 
 | `make place` | floorplan, power grid, global placement and scan stitching, then mirroring in a session of its own |
 | `make cts` | clock tree (at the top, with the sinks' slew repaired before the alignment with the partitions) |
 | `make route` | global routing and its repair |
-| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction and SLVT twins for the drivers of clock pins over 60 ps at SS there, then delay cells for hold, chosen from slack judged one mode and one corner a session; an instance whose pin the router cannot set up in a worker, `DRT-1231`, is moved by one site and the session run again), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
+| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction and SLVT twins for the drivers of clock pins over 60 ps at SS there, then delay cells for hold, chosen from slack judged one mode and one corner a session; the wires of nets whose pin crosses a first-pass worker's edge with its access near that edge destroyed and routed anew, and a net whose pin the router still cannot set up in a worker, `DRT-1231`, listed and the session run again with its wires destroyed too), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
 | `make gds` | GDS |
 | `make abstract` | the routed partition's LEF and Liberty views for the top |
 | `make -j2 signoff` | every level rebuilt to GDS, the sign-off of both levels (the partition's beside the top's flow), then the project's own checks beside the hand-off views, a verdict line per level, and `signoff: PASS` only if both levels give SIGNOFF PASS and the checks and views pass (exit 1 otherwise, with what stopped it) |
