@@ -109,6 +109,17 @@ set_multicycle_path -setup -end 2 -from [get_ports scan_in*]
 # capture periods, since a chain may begin on a clk_q flop.
 set_multicycle_path -hold -end 1 -from [get_ports scan_in*]
 
+# A lockup latch, where a chain changes clock tree, drives only the SI pin of
+# the next flop in its chain (scripts/scan_inputs.tcl checks the netlists),
+# so its paths are false in functional mode for the same reason. The latch
+# opens on clk_f's falling edge, and the top's clk_f registers stand later
+# than its clk_q registers (flow/alabaster_dfe/clock.tcl), so a link into a
+# clk_q flop keeps less than half a clk_f period in functional mode; shift
+# mode times it against scan_clk. The same two capture periods apply, and
+# hold stays at the capture edge before.
+set_multicycle_path -setup -end 2 -from [get_cells scan_lockup_*]
+set_multicycle_path -hold -end 1 -from [get_cells scan_lockup_*]
+
 # ----------------------------------------------------------------------------
 # Partition clk_q pins
 # ----------------------------------------------------------------------------

@@ -311,8 +311,9 @@ every input               setup and hold, both modes,            pass; hold over
 
 The ``scan_in`` paths end at the scan input of a chain's first flop, which
 takes that input only while ``scan_en`` is high; functional mode gives them a
-multicycle of two capture periods, and ``scripts/scan_inputs.tcl`` checks that
-they reach only ``SI`` pins.
+multicycle of two capture periods. The top's lockup latches, where a chain
+changes clock tree, get the same in functional mode, for the same reason.
+``scripts/scan_inputs.tcl`` checks that both reach only ``SI`` pins.
 
 5. Power and IR drop
 ====================
