@@ -116,9 +116,15 @@ set_multicycle_path -hold -end 1 -from [get_ports scan_in*]
 # than its clk_q registers (flow/alabaster_dfe/clock.tcl), so a link into a
 # clk_q flop keeps less than half a clk_f period in functional mode; shift
 # mode times it against scan_clk. The same two capture periods apply, and
-# hold stays at the capture edge before.
-set_multicycle_path -setup -end 2 -from [get_cells scan_lockup_*]
-set_multicycle_path -hold -end 1 -from [get_cells scan_lockup_*]
+# hold stays at the capture edge before. The latches are stitched in at
+# placement, so the netlists before it have none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    # Lockup links, functional mode: two capture periods for setup
+    set_multicycle_path -setup -end 2 -from [get_cells scan_lockup_*]
+    # Lockup links, functional mode: hold at the capture edge before
+    set_multicycle_path -hold -end 1 -from [get_cells scan_lockup_*]
+}
 
 # ----------------------------------------------------------------------------
 # Partition clk_q pins
