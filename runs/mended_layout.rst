@@ -130,3 +130,98 @@ kit's closing notes describe a cure met on this machine, destroying the
 failing pins' nets' wires as well and routing again, which the ECO does not
 do yet. The clock-slew and flat clk_f skew targets, the scan link's setup
 and the top's record remain unjudged on the mended design.
+
+5. Run of 5cced85 (routed ECO's reroute, lockup links)
+======================================================
+
+8387ee5 replaced the one-site move with routing anew: before the ECO's
+route, the wires are destroyed of every net with a pin across a pass-0
+worker's edge (every seventh gcell line) and a preferred access point near
+that edge, and a net that the router still stops on with ``DRT-1231`` is
+listed in ``eco_reroute.txt`` for the next session, up to six sessions.
+2f1050d gave the top's lockup latches the scan_in ports' functional
+multicycle (two capture periods), since each drives only an SI pin, and
+extended ``scripts/scan_inputs.tcl`` to check that on the final netlists;
+5cced85 applies it only where latches exist.
+
+One ``make -j2 signoff`` in a clean clone (``/var/cache/alabaster/release/rV``),
+empty HOME, ``env -i`` with PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT, nice 5,
+the Makefile's thread counts:
+
+* 10:14:08, at 2f1050d, in an empty build folder. The partition's flow ran
+  to its views (10:45) and its sign-off began; the top's placement stopped at
+  once: the flow reads an SDC with no warning allowed, and the lockups are
+  stitched in during placement, so ``scan_lockup_*`` matched nothing
+  (``STA-0349``). The project checks and hand-off views then failed on the
+  missing top, and the target ended with ``signoff: stopped by sign-off
+  levels (make FAIL), alabaster_dfe (no report.json), project checks (FAIL),
+  hand-off views (FAIL)``. The partition's sign-off of that start (10:43 to
+  11:02) gave SIGNOFF PASS, 28 passed.
+* 13:08:00, at 5cced85, in the same clone and build folder: make redid only
+  the stages whose inputs' content had changed, that is the top from its
+  placement; the partition's sign-off ran again beside it.
+
+5.1 Partition
+-------------
+
+The partition's flow files are those of 5d070ba apart from ``eco.tcl``,
+and its ECO repaired nothing (setup +31.5 ps, hold +8.3 ps before it), so
+its layout equals section 2's: wire length 134,634 um, 42,878 placed cells.
+Sign-off 13:08:02 to 13:23:34, 3 threads: **SIGNOFF PASS, 28 passed**, the
+record included (the figures of 1c1a1d1).
+
+=========================  ===============================================================
+Figure                     Partition of 5cced85 (sign-off's report.json)
+=========================  ===============================================================
+setup slack                +31.5 ps at SS, +282.0 TT, +334.5 FF (func); shift +4,780 SS
+hold slack                 +7.2 ps (shift, FF); func +12.4 SS, +12.7 TT, +8.3 FF
+clock slew at TT           28.7 ps
+clock skew, port skew      94.0 ps, 62.3 ps
+static IR drop             0.108% (0.754 mV)
+power at TT                10.36 mW
+routing, DRC               0 router violations, 0 DRC violations
+=========================  ===============================================================
+
+5.2 Top up to the detailed route
+--------------------------------
+
+==========================  ==============================================================
+Stage (end)                 Result (flow's own reports)
+==========================  ==============================================================
+placement (13:10)           and mirroring (13:11)
+clock tree, repair (13:16)
+global route (13:20)        72.7% utilization
+hold and clock-pin slew     clock nets over 50 ps at SS on the global route: 40 (worst
+(13:21)                     114.7 ps), 20, 5, then 0 (worst 49.9 ps) after three rounds;
+                            4,076 delay cells on 3,931 nets, none short of its target;
+                            setup clk_f +15.4 ps, clk_q +322.8 ps at SS (the lockup link
+                            of section 3, -42.9 ps there, now has its multicycle)
+detailed route (from        violations after each pass: 16,272, 4,684, 3,409, 1,256, 936,
+13:21:52)                   746, 609, 577, 467, 384, 228, 201, 136 and 135 after the 14th
+                            pass (1 h 15 min)
+==========================  ==============================================================
+
+The session's time ran out before the routed ECO: its reroute has still not
+met the router, and the top has no sign-off from this run.
+
+5.3 The ECO's edge nets on the partition's routed database
+----------------------------------------------------------
+
+``eco_edge_nets`` was run alone on the partition's ``detail.odb`` of this
+run (one thread, 2 s). The router stores a pin's access points in the
+placed instance's frame, from its box's lower left corner: so placed, all
+9,094 points of the first 3,000 instances lie in their pins' boxes, and 1,141
+of them lie outside when mirrored instances are flipped (60a2a3c corrects
+the flip). Pins across an edge with an access point within a reach of it:
+
+=======  ======  ======
+Reach    Pins    Nets
+=======  ======  ======
+100 nm   6,597   5,440
+40 nm    3,948   3,512
+20 nm    2,484   2,281
+10 nm    1,402   1,291
+=======  ======  ======
+
+of 42,957 routed nets. The stop of cd5a831 had its via 9 nm inside the
+edge, so the ECO uses 10 nm; that it covers every stop is not shown.
