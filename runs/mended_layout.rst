@@ -196,13 +196,28 @@ hold and clock-pin slew     clock nets over 50 ps at SS on the global route: 40 
                             4,076 delay cells on 3,931 nets, none short of its target;
                             setup clk_f +15.4 ps, clk_q +322.8 ps at SS (the lockup link
                             of section 3, -42.9 ps there, now has its multicycle)
-detailed route (from        violations after each pass: 16,272, 4,684, 3,409, 1,256, 936,
-13:21:52)                   746, 609, 577, 467, 384, 228, 201, 136 and 135 after the 14th
-                            pass (1 h 15 min)
+detailed route (13:21:52     violations after each pass: 16,272, 4,684, 3,409, 1,256, 936,
+to 15:04:30)                746, 609, 577, 467, 384, 228, 201, 136, 135, 95, 69, 69, 231,
+                            32, 9, 9, 2, 2 and 2 after the 25th and last (1 h 41 min): a
+                            short between VDD and ``net6548`` on M3 at (228.33, 142.29) um
+                            and an M3 spacing marker against VSS at (228.23, 124.22) um,
+                            on the band's hot-spot column of section 3
+routed ECO, crossings       17 crossing registers, worst 79.6 ps behind clk_q at SS, no
+                            cell; no clock pin over 60 ps at SS, no SLVT swap
+routed ECO, hold            14 delay cells on 14 nets, none short of its target
+routed ECO, edge nets       904 pins across a pass-0 worker edge with an access point
+                            within 10 nm (19 of them without preferred access points), on
+                            828 nets; wires of 842 nets destroyed in all
+routed ECO, route (from     pass 0 completed over the whole die with no ``DRT-1231`` and
+15:07)                      5,382 violations after it; pass 1 under way at 15:26
 ==========================  ==============================================================
 
-The session's time ran out before the routed ECO: its reroute has still not
-met the router, and the top has no sign-off from this run.
+So the ECO's route passed the pass in which each of the four stops of the
+run of 5d070ba came, this time with the edge nets routed anew. The
+session's time ran out in the ECO's route: the markers stage, the top's
+final database, its sign-off, the project checks and the hand-off views of
+this run have not run, and nothing in this section shows that the later
+passes meet no ``DRT-1231`` or end clean.
 
 5.3 The ECO's edge nets on the partition's routed database
 ----------------------------------------------------------

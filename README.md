@@ -13,7 +13,7 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 The RTL of release 1.0 has three data faults, mended from 87938ca on (`runs/data_faults.rst`): a burst started just before the open burst's first beat was paired from the old burst's samples, the first beat of a cut burst enabled corrections for the burst that cut it, and a channel reset lost a coefficient commit that STATUS already showed as done. The mended design has no release yet.
 
 * Its clean-checkout run, of 5d070ba, started at 04:27:26 UTC on 2026-12-24 (`runs/mended_layout.rst`). The partition's sign-off failed only on `record` (wire length 2.9% over the recorded figure); with its figures renewed by `signoff run --record` on that build (1c1a1d1) the partition gave SIGNOFF PASS, 27 passed. The top routed in detail (4 markers at the band's hot spot after 25 passes), and its routed ECO then stopped on `DRT-1231` at four tries, each on a new pin, so the one-site move does not cure it; the top has no sign-off, and the run ended at 08:29:38 with `signoff: stopped by ...` (`runs/mended_layout.rst`, section 4).
-* A second clean-checkout run, of 5cced85 (the routed ECO's reroute of 8387ee5 and 60a2a3c in place of the one-site move, and the lockup links' functional multicycle of 2f1050d), started at 13:08:00 UTC on 2026-12-24 after a first start at 10:14:08 had stopped at the top's placement (`runs/mended_layout.rst`, section 5). Its partition gave **SIGNOFF PASS, 28 passed**, the record included. The top reached its detailed route with setup +15.4 ps (clk_f) and +322.8 ps (clk_q) at SS at the hold stage and no clock net over 50 ps at SS on the global route; the route had 135 violations after 14 passes when the records were written, and the routed ECO, the top's sign-off, the project checks and the hand-off views of this run had not run. Its ECO is 60a2a3c's only from the clone's update at 14:33, before the routed ECO began; the partition's ECO ran with 8387ee5's, which changed nothing there (it repaired nothing).
+* A second clean-checkout run, of 5cced85 (the routed ECO's reroute of 8387ee5 and 60a2a3c in place of the one-site move, and the lockup links' functional multicycle of 2f1050d), started at 13:08:00 UTC on 2026-12-24 after a first start at 10:14:08 had stopped at the top's placement (`runs/mended_layout.rst`, section 5). Its partition gave **SIGNOFF PASS, 28 passed**, the record included. The top reached its detailed route with setup +15.4 ps (clk_f) and +322.8 ps (clk_q) at SS at the hold stage and no clock net over 50 ps at SS on the global route; its detailed route ended with 2 markers after 25 passes (1 h 41 min), both on the band's hot-spot column; the routed ECO put in 14 hold cells, destroyed the wires of 842 nets (828 for pins at worker edges) and its route finished pass 0 with no `DRT-1231` (5,382 violations) before this was written. The rest of the ECO's route, the markers stage, the top's sign-off, the project checks and the hand-off views of this run had not run. Its ECO is 60a2a3c's only from the clone's update at 14:33, before the routed ECO began; the partition's ECO ran with 8387ee5's, which changed nothing there (it repaired nothing).
 * The top's `runs/signoff.csv` figures are release 1.0's, so a release of the mended design needs the top's `--record` on a completed build and then a clean-checkout run of the commit that holds it.
 * `make signoff` now exits 1 unless both levels give SIGNOFF PASS and the project checks and hand-off views pass, and its last line names what stopped it.
 
