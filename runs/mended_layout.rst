@@ -208,16 +208,26 @@ routed ECO, hold            14 delay cells on 14 nets, none short of its target
 routed ECO, edge nets       904 pins across a pass-0 worker edge with an access point
                             within 10 nm (19 of them without preferred access points), on
                             828 nets; wires of 842 nets destroyed in all
-routed ECO, route (from     pass 0 completed over the whole die with no ``DRT-1231`` and
-15:07)                      5,382 violations after it; pass 1 under way at 15:26
+routed ECO, route (15:07    5,382 violations after pass 0 and 1,142 after pass 1; pass 2
+to 15:36)                   stopped with ``[ERROR DRT-1231] Pin u_arbiter.channel\[0\].
+                            u_fifo.entry\[3\]\[5\]$_DFF_P_/SI does not have access point``
+routed ECO, second session  the pin's net, ``eco_hold_net_112914674``, listed in
+(from 15:36)                ``eco_reroute.txt``; the session runs the route again
 ==========================  ==============================================================
 
-So the ECO's route passed the pass in which each of the four stops of the
-run of 5d070ba came, this time with the edge nets routed anew. The
-session's time ran out in the ECO's route: the markers stage, the top's
-final database, its sign-off, the project checks and the hand-off views of
-this run have not run, and nothing in this section shows that the later
-passes meet no ``DRT-1231`` or end clean.
+The stop is on the net of one of the ECO's own hold cells, whose wires were
+destroyed and routed anew in any case, so listing it changes nothing: the
+second session will stop on the same pin, or with ``ECO reroute: ... has no
+access point although its net ... was routed anew``, which ends the stage.
+The same flop was the pin of the third stop in the run of 5d070ba. The stop
+came in pass 2, whose workers are offset from pass 0's (the edge test looks
+only at pass 0's edges), on a net that the ECO routes anew. So routing nets
+anew does not cure every ``DRT-1231``: a pin of a net that must be routed
+can still lie across a worker's edge with its access points outside. Not
+yet tried: the edges of every pass's offset, and moving the instance of a
+pin whose net is already routed anew. The markers stage, the top's final
+database, its sign-off, the project checks and the hand-off views of this
+run have not run.
 
 5.3 The ECO's edge nets on the partition's routed database
 ----------------------------------------------------------

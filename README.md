@@ -13,7 +13,7 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 The RTL of release 1.0 has three data faults, mended from 87938ca on (`runs/data_faults.rst`): a burst started just before the open burst's first beat was paired from the old burst's samples, the first beat of a cut burst enabled corrections for the burst that cut it, and a channel reset lost a coefficient commit that STATUS already showed as done. The mended design has no release yet.
 
 * Its clean-checkout run, of 5d070ba, started at 04:27:26 UTC on 2026-12-24 (`runs/mended_layout.rst`). The partition's sign-off failed only on `record` (wire length 2.9% over the recorded figure); with its figures renewed by `signoff run --record` on that build (1c1a1d1) the partition gave SIGNOFF PASS, 27 passed. The top routed in detail (4 markers at the band's hot spot after 25 passes), and its routed ECO then stopped on `DRT-1231` at four tries, each on a new pin, so the one-site move does not cure it; the top has no sign-off, and the run ended at 08:29:38 with `signoff: stopped by ...` (`runs/mended_layout.rst`, section 4).
-* A second clean-checkout run, of 5cced85 (the routed ECO's reroute of 8387ee5 and 60a2a3c in place of the one-site move, and the lockup links' functional multicycle of 2f1050d), started at 13:08:00 UTC on 2026-12-24 after a first start at 10:14:08 had stopped at the top's placement (`runs/mended_layout.rst`, section 5). Its partition gave **SIGNOFF PASS, 28 passed**, the record included. The top reached its detailed route with setup +15.4 ps (clk_f) and +322.8 ps (clk_q) at SS at the hold stage and no clock net over 50 ps at SS on the global route; its detailed route ended with 2 markers after 25 passes (1 h 41 min), both on the band's hot-spot column; the routed ECO put in 14 hold cells, destroyed the wires of 842 nets (828 for pins at worker edges) and its route finished pass 0 with no `DRT-1231` (5,382 violations) before this was written. The rest of the ECO's route, the markers stage, the top's sign-off, the project checks and the hand-off views of this run had not run. Its ECO is 60a2a3c's only from the clone's update at 14:33, before the routed ECO began; the partition's ECO ran with 8387ee5's, which changed nothing there (it repaired nothing).
+* A second clean-checkout run, of 5cced85 (the routed ECO's reroute of 8387ee5 and 60a2a3c in place of the one-site move, and the lockup links' functional multicycle of 2f1050d), started at 13:08:00 UTC on 2026-12-24 after a first start at 10:14:08 had stopped at the top's placement (`runs/mended_layout.rst`, section 5). Its partition gave **SIGNOFF PASS, 28 passed**, the record included. The top reached its detailed route with setup +15.4 ps (clk_f) and +322.8 ps (clk_q) at SS at the hold stage and no clock net over 50 ps at SS on the global route; its detailed route ended with 2 markers after 25 passes (1 h 41 min), both on the band's hot-spot column; the routed ECO put in 14 hold cells, destroyed the wires of 842 nets (828 for pins at worker edges) and its route passed pass 0 (5,382 violations) and pass 1 (1,142), then stopped in pass 2 with `DRT-1231` on `SI` of `u_arbiter.channel[0].u_fifo.entry[3][5]`, a pin of one of the ECO's own hold nets, already routed anew, so the retry cannot cure it (`runs/mended_layout.rst`, section 5.2). The markers stage, the top's sign-off, the project checks and the hand-off views of this run had not run. Its ECO is 60a2a3c's only from the clone's update at 14:33, before the routed ECO began; the partition's ECO ran with 8387ee5's, which changed nothing there (it repaired nothing).
 * The top's `runs/signoff.csv` figures are release 1.0's, so a release of the mended design needs the top's `--record` on a completed build and then a clean-checkout run of the commit that holds it.
 * `make signoff` now exits 1 unless both levels give SIGNOFF PASS and the project checks and hand-off views pass, and its last line names what stopped it.
 
@@ -101,7 +101,7 @@ Open, each with its figure (release 1.0 passed every sign-off check; `signoff/pe
 
 * The mended design's release: neither the run of 5d070ba nor that of 5cced85 has reached the top's sign-off, the project checks or the hand-off views (above). The scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]`, -42.9 ps at SS in functional mode at the hold stage of 5d070ba, carries no data in that mode: from 2f1050d the lockup links have the scan_in ports' functional multicycle, and `scripts/scan_inputs.tcl` checks that each latch reaches only SI pins (its failing test has not yet run on a routed top).
 * Two control mutants of the new draw survive, with reasoning but no proof that no legal input shows them: the resampler's `out_current` stuck at 1 (partition) and `pair_first`'s mux output inverted in channel 6's shaping FIR (top) (`runs/mutants.rst`, section 5).
-* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) met the router in the run of 5d070ba and failed: four tries, four different pins. Its replacement destroys the wires of nets with a pin across a first-pass worker's edge before the route, and of any net the router still stops on, listed for the next session; it has not yet met the router in a full run. On the partition's routed database it selects 1,291 of 42,957 routed nets at its 10 nm reach (`runs/mended_layout.rst`, section 5.3); the one-site move runs at 0c925e4.
+* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) met the router in the run of 5d070ba and failed: four tries, four different pins. Its replacement destroys the wires of nets with a pin across a first-pass worker's edge before the route, and of any net the router still stops on, listed for the next session; in the run of 5cced85 it passed the router's pass 0 and stopped in pass 2 on a pin of an ECO hold net, which it had routed anew already. On the partition's routed database it selects 1,291 of 42,957 routed nets at its 10 nm reach (`runs/mended_layout.rst`, section 5.3); the one-site move runs at 0c925e4.
 * Release 1.0's top placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of e208740 can part from its layout from there on (`runs/release_1_0.rst`, section 10.2). The mirroring session of f61c135 has not yet been seen to repeat in two full runs.
 * Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 pads) where the last route's markers name VDD. In the release run that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). The sign-off judged the grid without them (VDD 1.408% for the whole top). Read from its node voltages, the worst drop within 5 um of the spot is 5.64 mV (0.806%), no more than in the band 10.8 and 21.6 um to its west; the drop with the stacks in place was not computed (`doc/integration.rst`, section 5.1).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:151` (line 140 in release 1.0) survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).

@@ -103,5 +103,5 @@ reached by that run.
 | mended design, top (04:55 to 08:29, 2026-12-24) | 5d070ba, same run | alabaster_dfe | detailed route, 4 markers after 25 passes (1 h 51 min); routed ECO stopped on DRT-1231 after four one-site moves, each on a new pin; no sign-off | -42.9 (clk_q, hold stage, scan link) | -42.9 | n/r | 0 | 4 router markers | 73.0% at the hold stage | [mended_layout](mended_layout.rst) |
 | mended design, first start (10:14 to 11:07, 2026-12-24) | 2f1050d, clean clone, empty build folder, `make -j2 signoff` | both | partition flow and sign-off, SIGNOFF PASS, 28 passed; top stopped at placement (`STA-0349`, `scan_lockup_*` matched nothing before stitching) | n/r | n/r | n/r | n/r | n/r | n/r | [mended_layout](mended_layout.rst), section 5 |
 | mended design, partition (13:08 to 13:23, 2026-12-24) | 5cced85, same clone and folder, `make -j2 signoff` | dfe_channel | sign-off, **SIGNOFF PASS, 28 passed** (record included); layout equal to the run of 5d070ba | +31.5 / +282.0 (TT) / +334.5 (FF) | 0 | +7.2 | 0 | 0 router violations, drc pass | 6,074.2 | [mended_layout](mended_layout.rst), section 5.1 |
-| mended design, top (13:08 on, 2026-12-24) | 5cced85, same run; eco.tcl of 60a2a3c from 14:33 | alabaster_dfe | hold stage: 0 clock nets over 50 ps at SS, 4,076 delay cells; detailed route 2 markers after 25 passes (1 h 41 min); routed ECO: 14 hold cells, 842 nets rerouted, route past pass 0 with no DRT-1231 (5,382 violations); no sign-off yet | +15.4 / - / +322.8 (hold stage) | 0 | n/r | 0 | n/r | 5,384.0 (hold stage) | [mended_layout](mended_layout.rst), section 5.2 |
+| mended design, top (13:08 on, 2026-12-24) | 5cced85, same run; eco.tcl of 60a2a3c from 14:33 | alabaster_dfe | hold stage: 0 clock nets over 50 ps at SS, 4,076 delay cells; detailed route 2 markers after 25 passes (1 h 41 min); routed ECO: 14 hold cells, 842 nets rerouted, route past passes 0 and 1 (5,382, 1,142), then DRT-1231 in pass 2 on an ECO hold net's SI pin; no sign-off | +15.4 / - / +322.8 (hold stage) | 0 | n/r | 0 | n/r | 5,384.0 (hold stage) | [mended_layout](mended_layout.rst), section 5.2 |
 | ECO edge nets (14:20, 2026-12-24) | 60a2a3c's `eco_edge_nets` on that run's partition `detail.odb`, 1 thread | dfe_channel | 1,291 of 42,957 routed nets at 10 nm (5,440 at 100 nm); access points in the instance's frame | n/r | n/r | n/r | n/r | n/r | n/r | [mended_layout](mended_layout.rst), section 5.3 |
