@@ -180,13 +180,15 @@ $(BUILD)/$(1)/detail.odb: $(BUILD)/$(1)/detail.inputs
 # sessions put in.
 # A repair session whose route stops on a pin without access point in a
 # worker (DRT-1231) exits with status 3 after listing that pin's net in
-# eco_reroute.txt, and runs again with that net's wires destroyed as well.
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
+# eco_reroute.txt, or its instance in eco_move.txt where the net is routed
+# anew already (flow/lib/eco_access.tcl), and runs again with the listed
+# nets' wires destroyed and the listed instances moved as well.
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/detail.odb flow/lib/eco.tcl flow/lib/eco_access.tcl flow/lib/hold_eco.tcl flow/lib/eco_slack.sh \
         $(wildcard flow/$(1)/crossings.tcl) flow/$(1)/setup.tcl flow/$(1)/closure.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_LIB) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs
-	rm -f $(BUILD)/$(1)/eco_reroute.txt
+	rm -f $(BUILD)/$(1)/eco_reroute.txt $(BUILD)/$(1)/eco_move.txt
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_extract.log flow/lib/eco.tcl
 	$(if $(wildcard flow/$(1)/crossings.tcl),BLOCK=$(1) ECO_STEP=crossings $(OPENROAD.$(1)) -log $(BUILD)/$(1)/eco_crossings.log flow/lib/eco.tcl)
 	$(if $(HOLD_ECO.$(1)),flow/lib/eco_slack.sh $(1))
