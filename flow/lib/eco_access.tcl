@@ -22,12 +22,12 @@
 # - destroys the wires of every net whose wire or via lies on an exposed
 #   piece of one of its pins, so that it is routed anew from its guides;
 # - should the route still stop on DRT-1231, the session writes the pin's net
-#   to eco_reroute.txt, or, where that net was routed anew already, the
-#   pin's instance to eco_move.txt, and exits with status 3. The Makefile runs
-#   the session again, which destroys the listed nets' wires too and moves
-#   each listed instance by one or two placement sites to a free place where
-#   none of its pins has an exposed piece, and routes its nets anew. A name
-#   listed twice stops the stage.
+#   to eco_reroute.txt, or, where that net was routed anew already, the pin
+#   to eco_move.txt, and exits with status 3. The Makefile runs the session
+#   again, which destroys the listed nets' wires too and moves the instance
+#   of each listed pin by one to four placement sites to a free place where
+#   that pin has no exposed piece, and routes its nets anew. A name listed
+#   twice stops the stage.
 set eco_reroute_file $build/eco_reroute.txt
 set eco_move_file    $build/eco_move.txt
 set eco_worker_gcells 7
@@ -168,8 +168,12 @@ proc eco_exposed_pieces {iterm {dx 0}} {
 
 # Path points and via origins of a net's wire: {layer x y} for each point
 # of a path and {layer x y} for each layer of each via
+# One decoder serves every wire: deleting one in a session crashed it.
 proc eco_wire_points {wire} {
-    set decoder [odb::dbWireDecoder]
+    if {![info exists ::eco_wire_decoder]} {
+        set ::eco_wire_decoder [odb::dbWireDecoder]
+    }
+    set decoder $::eco_wire_decoder
     $decoder begin $wire
     set points {}
     set segments {}
@@ -201,7 +205,6 @@ proc eco_wire_points {wire} {
             set layer [expr {$layer eq $bottom ? $top : $bottom}]
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $segments
 }
 
@@ -277,47 +280,59 @@ proc eco_move_free {inst dx} {
     return 1
 }
 
-# Moves each listed instance by one or two sites to a free place where none
-# of its pins has an exposed piece; its nets are routed anew.
+# Moves the instance of each listed pin by one to four sites to a free place
+# where that pin has no exposed piece, with the fewest exposed pieces on its
+# other pins (a scan flop's 1 um SE shape reaches across an edge wherever it
+# stands); its nets are routed anew.
 proc eco_move_listed {} {
     global eco_move_file
     set block [ord::get_db_block]
     set moved 0
-    foreach name [eco_listed $eco_move_file] {
+    foreach pin [eco_listed $eco_move_file] {
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO access: no instance $name"
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            error "ECO access: no pin $pin"
         }
+        set listed [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         if {[$inst isFixed]} {
             error "ECO access: $name is fixed and cannot be moved"
         }
         set width [[[$inst getMaster] getSite] getWidth]
-        set done 0
-        # Two sites first: they keep the instance's offset to the M1 and M3
-        # tracks (0.108 um, three pitches), so its access points move with it.
-        foreach dx [list [expr {-2 * $width}] [expr {2 * $width}] [expr {-$width}] $width] {
-            set clear 1
+        set best ""
+        set best_count 0
+        # Even moves first: they keep the instance's offset to the M1 and M3
+        # tracks (two sites are 0.108 um, three pitches), so that its access
+        # points move with it. On the partition's routed database of 87f1756,
+        # each of the first 16 flops whose SI pin had an exposed piece had a
+        # free place within four sites where it had none, 14 within two.
+        foreach sites {-2 2 -4 4 -1 1 -3 3} {
+            set dx [expr {$sites * $width}]
+            if {[llength [eco_exposed_pieces $listed $dx]] > 0} continue
+            set count 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
-                if {[llength [eco_exposed_pieces $iterm $dx]] > 0} { set clear 0; break }
+                incr count [llength [eco_exposed_pieces $iterm $dx]]
             }
-            if {!$clear || ![eco_move_free $inst $dx]} continue
-            lassign [$inst getLocation] x y
-            $inst setLocation [expr {$x + $dx}] $y
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
-                    lappend ::eco_touched_nets $net
-                }
+            if {$best ne "" && $count >= $best_count} continue
+            if {![eco_move_free $inst $dx]} continue
+            set best $dx
+            set best_count $count
+        }
+        if {$best eq ""} {
+            error "ECO access: no free place within four sites of $name where $pin has no exposed piece"
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $best}] $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+                lappend ::eco_touched_nets $net
             }
-            puts [format "ECO access: %s moved by %.3f um" $name [ord::dbu_to_microns $dx]]
-            set done 1
-            break
         }
-        if {!$done} {
-            error "ECO access: no free place within two sites of $name where its pins have no exposed piece"
-        }
+        puts [format "ECO access: %s moved by %.3f um (%d exposed pieces left on its pins)" $name [ord::dbu_to_microns $best] $best_count]
         incr moved
     }
     return $moved
@@ -352,8 +367,8 @@ proc eco_list {path name repeated} {
 }
 
 # The detailed route of the ECO. On DRT-1231 it lists the pin's net in
-# eco_reroute.txt, or its instance in eco_move.txt where the net is routed
-# anew already, and exits with status 3; any other error stops the stage.
+# eco_reroute.txt, or the pin in eco_move.txt where the net is routed anew
+# already, and exits with status 3; any other error stops the stage.
 proc eco_detailed_route {args} {
     global eco_reroute_file eco_move_file
     utl::teeStringBegin
@@ -377,8 +392,8 @@ proc eco_detailed_route {args} {
         eco_list $eco_reroute_file $name "$pin has no access point although its net $name was listed"
         puts "ECO access: $pin has no access point in a worker of the route; its net $name is listed for routing anew"
     } else {
-        eco_list $eco_move_file $inst_name "$pin has no access point although its instance was moved"
-        puts "ECO access: $pin has no access point in a worker of the route, and its net $name is routed anew; $inst_name is listed for a move"
+        eco_list $eco_move_file $pin "$pin has no access point although its instance was moved"
+        puts "ECO access: $pin has no access point in a worker of the route, and its net $name is routed anew; the pin is listed for a move of $inst_name"
     }
     exit 3
 }
