@@ -250,3 +250,64 @@ Reach    Pins    Nets
 
 of 42,957 routed nets. The stop of cd5a831 had its via 9 nm inside the
 edge, so the ECO uses 10 nm; that it covers every stop is not shown.
+
+6. Run of 4aa48aa (pins exposed to DRT-1231)
+============================================
+
+6.1 Cause, from the router's source
+-----------------------------------
+
+A detailed-route worker takes a pin into its net where one of the net's
+path ends or via origins inside the worker's box lies on the pin's metal
+(the router cuts a wire that crosses the box's edge, so the cut end counts
+too), and raises ``DRT-1231`` where none of the pin's access points lies
+inside that box. Every stop of sections 4 and 5, and of release 1.0's run,
+named an ``SE`` or ``SI`` pin of a scan flop. In ASAP7's ``SDFH`` cells those
+pins have M2 shapes (``SE`` 1.018 um long, ``SI`` 0.123 um, ``D`` 0.152 um),
+so a wire that runs along the pin's track across a worker's edge is cut on
+the pin, and the worker beyond the edge takes the pin in although its
+access point lies on the near side. The 10 nm reach of section 5 stood in
+for that, and only at pass 0's edges.
+
+4aa48aa (with 87f1756) replaces it with ``flow/lib/eco_access.tcl``:
+
+* a piece of a pin is the part of one of its shapes on a routing layer
+  between two neighbouring worker edges of the router's first three
+  passes (gcell lines 0, -2 and -5 modulo 7), along the layer's direction,
+  and it is exposed where it holds none of the pin's preferred access points
+  (the router may use others, so this counts more pieces than it needs);
+* before the route, the wires are destroyed of every net whose own wire or
+  via lies on an exposed piece of one of its pins;
+* a stop on a net whose wires were kept lists the net for the next session,
+  as before; a stop on a net routed anew (the ECO's own, or listed) lists
+  the pin, and the next session moves its instance to the nearest free place
+  within four sites (even moves first, which keep the access points' offset
+  to the M1 and M3 tracks) where that pin has no exposed piece, and routes
+  its nets anew. A scan flop's ``SE`` shape reaches across an edge wherever
+  the flop stands, so a move cannot clear every pin of a flop.
+
+6.2 Probes on the partition's routed database
+---------------------------------------------
+
+On the partition's ``detail.odb`` of this run (one session, 4 threads,
+scratch folder): 86 x-edges and 69 y-edges; 5,516 routed pins have an
+exposed piece, and the wires of **308 of 42,957 nets** lie on one (the 10 nm
+reach test took 1,291); the test took 3 s. Of the first 16 flops in the
+database's order whose ``SI`` pin had an exposed piece, each had a free
+place within four sites where it had none, 14 within two. The listing was
+run with ``detailed_route`` replaced by a stub that raises ``DRT-1231`` on
+``burst_length[12]$_SDFFE_PP0P_/SI``: a session with that net's wires kept
+wrote the net ``_01914_`` to ``eco_reroute.txt`` and exited 3, the next
+stopped on it as listed already (exit 1); a session that counted the net as
+routed anew wrote the pin to ``eco_move.txt`` and exited 3, the next moved
+the flop by -0.162 um (three sites, the only free place where ``SI`` had no
+exposed piece; one exposed piece left on its other pins) and stopped as
+moved already (exit 1). A first version deleted its wire decoder after each
+net and crashed the session (``malloc(): unaligned tcache chunk``); one
+decoder now serves every wire.
+
+The partition's ECO repairs nothing, so ``eco_access.tcl`` does not act
+there. Its ECO session, run again in a scratch folder with 4aa48aa's files,
+wrote an ``eco.odb`` equal byte for byte to the run's (md5
+``3d0fe9c002a96a1d4b9448fadbb0ebea``); the extraction's SPEF differs only
+in its date line.

@@ -101,7 +101,7 @@ Open, each with its figure (release 1.0 passed every sign-off check; `signoff/pe
 
 * The mended design's release: neither the run of 5d070ba nor that of 5cced85 has reached the top's sign-off, the project checks or the hand-off views (above). The scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]`, -42.9 ps at SS in functional mode at the hold stage of 5d070ba, carries no data in that mode: from 2f1050d the lockup links have the scan_in ports' functional multicycle, and `scripts/scan_inputs.tcl` checks that each latch reaches only SI pins (its failing test has not yet run on a routed top).
 * Two control mutants of the new draw survive, with reasoning but no proof that no legal input shows them: the resampler's `out_current` stuck at 1 (partition) and `pair_first`'s mux output inverted in channel 6's shaping FIR (top) (`runs/mutants.rst`, section 5).
-* The routed ECO's retry for `DRT-1231` (a pin's instance moved by one site, the route run again) met the router in the run of 5d070ba and failed: four tries, four different pins. Its replacement destroys the wires of nets with a pin across a first-pass worker's edge before the route, and of any net the router still stops on, listed for the next session; in the run of 5cced85 it passed the router's pass 0 and stopped in pass 2 on a pin of an ECO hold net, which it had routed anew already. On the partition's routed database it selects 1,291 of 42,957 routed nets at its 10 nm reach (`runs/mended_layout.rst`, section 5.3); the one-site move runs at 0c925e4.
+* The routed ECO's handling of `DRT-1231` has had three forms. The one-site move (at 0c925e4) failed in the run of 5d070ba on four pins in turn; routing anew the nets with a pin across a first-pass worker's edge (at 60a2a3c) got the run of 5cced85 past pass 0 and then stopped in pass 2 on a pin of an ECO hold net. `flow/lib/eco_access.tcl` (from 87f1756) destroys the wires only of nets whose own wire lies on an exposed piece of one of their pins, at the edges of the first three passes, and moves the instance of a pin that stops a net routed anew (`runs/mended_layout.rst`, section 6). On the partition's routed database it selects 308 of 42,957 nets; whether it cures every stop at the top is only known from a full run.
 * Release 1.0's top placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of e208740 can part from its layout from there on (`runs/release_1_0.rst`, section 10.2). The mirroring session of f61c135 has not yet been seen to repeat in two full runs.
 * Known weakness: the markers stage removes the grid's VDD via stacks (M2 rail to M5 strap, with their M3 pads) where the last route's markers name VDD. In the release run that is three stacks, 12 vias and pads, at x = 228.372 um, y = 123.93 to 125.01 um, in the channel in front of the coefficient store's pin edge, which hold repair of the store's inputs fills (`runs/band_hot_spot.rst`, `runs/sram_clock_arrival.rst`). The sign-off judged the grid without them (VDD 1.408% for the whole top). Read from its node voltages, the worst drop within 5 um of the spot is 5.64 mV (0.806%), no more than in the band 10.8 and 21.6 um to its west; the drop with the stacks in place was not computed (`doc/integration.rst`, section 5.1).
 * Known weakness: the partition's control mutant at `rtl/channel/dfe_output.v:151` (line 140 in release 1.0) survives in some runs, when the sign-off's own proof of it does not finish under load; the mutants check passes at 95% then. The mutant changes no output: `tests/mutants/on_time_proof.sh`, run by CI, proves it (PDR, 11 s on 2026-12-22), so no bench can catch it (`runs/mutants.rst`, section 4).
@@ -137,7 +137,7 @@ The Makefile builds both levels in stages under `build/`, and each target below 
 | `make place` | floorplan, power grid, global placement and scan stitching, then mirroring in a session of its own |
 | `make cts` | clock tree (at the top, with the sinks' slew repaired before the alignment with the partitions) |
 | `make route` | global routing and its repair |
-| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction and SLVT twins for the drivers of clock pins over 60 ps at SS there, then delay cells for hold, chosen from slack judged one mode and one corner a session; the wires of nets whose pin crosses a first-pass worker's edge with its access near that edge destroyed and routed anew, and a net whose pin the router still cannot set up in a worker, `DRT-1231`, listed and the session run again with its wires destroyed too), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
+| `make final` | detailed routing, the routed ECO (at the top, delay cells in front of the clock pins of crossing registers more than 85 ps behind their clk_q partner on the routed extraction and SLVT twins for the drivers of clock pins over 60 ps at SS there, then delay cells for hold, chosen from slack judged one mode and one corner a session; the wires destroyed and routed anew of nets whose own wire lies on a piece of one of their pins, between the worker edges of the router's first three passes, that holds none of the pin's access points; a net whose pin the router still cannot set up in a worker, `DRT-1231`, listed and the session run again with its wires destroyed too, or where that net was routed anew already, the pin's instance moved up to four sites), at the top the markers stage (the grid's via stacks that the last route's markers name removed, drivers of slew misses at SS swapped to SLVT), fill, extraction and the final netlist, DEF and SPEF |
 | `make gds` | GDS |
 | `make abstract` | the routed partition's LEF and Liberty views for the top |
 | `make -j2 signoff` | every level rebuilt to GDS, the sign-off of both levels (the partition's beside the top's flow), then the project's own checks beside the hand-off views, a verdict line per level, and `signoff: PASS` only if both levels give SIGNOFF PASS and the checks and views pass (exit 1 otherwise, with what stopped it) |
