@@ -311,3 +311,42 @@ there. Its ECO session, run again in a scratch folder with 4aa48aa's files,
 wrote an ``eco.odb`` equal byte for byte to the run's (md5
 ``3d0fe9c002a96a1d4b9448fadbb0ebea``); the extraction's SPEF differs only
 in its date line.
+
+6.3 Run
+-------
+
+One ``make -j2 signoff`` in a clean clone (``/var/cache/alabaster/release/rW``),
+empty HOME, ``env -i`` with PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT, nice 5,
+the Makefile's thread counts. It started at 16:09:57 at 86a94df; the clone
+was brought to 87f1756 at 16:24 and make started again at 16:25:53 (the
+running make had read the earlier Makefile), which redid the partition from
+its detailed route; the clone was brought to 4aa48aa at 16:53, before the
+top's routed ECO, whose inputs it changes. Its partition ECO ran with
+87f1756's ``eco_access.tcl``, which does not act there (section 6.2).
+``.ci/run`` on 4aa48aa ran beside it (clean clone, empty HOME, nice 19):
+exit 0 in 1,215 s (16:54:43 to 17:14:58).
+
+==========================  ==============================================================
+Stage (end)                 Result (flow's own reports)
+==========================  ==============================================================
+partition                   layout and figures equal to section 5.1's; sign-off 16:41:25 to
+                            17:01:06, **SIGNOFF PASS, 28 passed**, the record included
+top, hold stage (17:00:33)  4,076 delay cells on 3,931 nets; clock nets over 50 ps at SS on
+                            the global route 40, 20, 5, then 0 (worst 49.9 ps), as in 5.2
+detailed route (17:00:34    the violation counts of section 5.2 pass for pass, 2 markers
+to 19:01:52)                after 25 passes (the same two); 2 h 01 min beside CI and the
+                            partition's sign-off
+routed ECO, crossings       17 registers, worst 79.6 ps behind clk_q at SS, no cell
+routed ECO, hold            14 delay cells on 14 nets, none short of the 5 ps target
+                            (largest need 13.3 ps at SS)
+routed ECO, access          6,341 routed pins with an exposed piece; the wires of 562 nets
+                            lie on one; 576 nets' wires destroyed in all (842 in 5.2)
+routed ECO, route (to       **no DRT-1231**; one session; 24 passes, violations 4,954,
+20:19:47)                   1,005, 747, 59, 43, 40, 27, 27, 6, 6, 6, then 1 for 13 passes
+                            (1 h 13 min 53 s on 12 threads): a short between VDD and
+                            ``net6548`` on M3 at (228.33, 142.29) um, one of the detailed
+                            route's two markers
+markers stage (20:20:23)    1 marker, 4 grid vias and pads removed, 0 markers left; no pin
+                            over the slew limit at SS
+final, GDS (20:22:41)
+==========================  ==============================================================
