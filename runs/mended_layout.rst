@@ -350,3 +350,36 @@ markers stage (20:20:23)    1 marker, 4 grid vias and pads removed, 0 markers le
                             over the slew limit at SS
 final, GDS (20:22:41)
 ==========================  ==============================================================
+
+6.4 Top sign-off with the record renewed
+----------------------------------------
+
+make was stopped as the top's sign-off began (20:25), so that the top's
+figures in ``runs/signoff.csv``, release 1.0's, could be renewed first:
+``signoff run -j 12 signoff/alabaster_dfe.toml --record --out
+build/signoff/alabaster_dfe`` on the build of section 6.3, in the clone, the
+same environment, 20:25:14 to 20:46:08: **SIGNOFF PASS alabaster_dfe: 29
+passed; not applicable: frozen, antenna, rebuilt, faults, record**. Its
+figures went into ``runs/signoff.csv`` (ca876a0). Sign-off's ``record``
+judges a run against that file, so under ``--record`` it is not applicable;
+a run of the commit that holds the file judges it.
+
+=========================  ===============================================================
+Figure                     Top of 4aa48aa (sign-off's report.json)
+=========================  ===============================================================
+setup slack                +42.4 ps at SS, +159.2 TT, +225.1 FF (func); shift +4,640 SS
+hold slack                 +3.6 ps (func and shift, FF); +5.6 SS, +7.7 TT
+clock slew at TT           49.9 ps (limit 60 ps; the clean rebuild of bd7a72b read 67.8 ps)
+clock skew, port skew      101.7 ps, 75.4 ps
+static IR drop             1.34% (9.37 mV)
+power at TT                108.87 mW (SRAM power an estimate)
+cells                      33,832 placed at the top; 19,171 synthesized
+wire length                432,893 um
+routing, DRC               0 router violations, drc pass
+=========================  ===============================================================
+
+Changed in ``runs/signoff.csv`` against release 1.0's top: cell area
+4,890.98 to 5,021.48 um2, excepted endpoints 2,032 to 2,034, exceptions 12
+to 14 (the lockup links' multicycle), hold slack 5.2 to 3.6 ps, power 108.46
+to 108.87 mW, setup slack 41.7 to 42.4 ps, synthesized cells 18,893 to
+19,171, timed endpoints 28,700 to 28,960, wire length 426,834 to 432,893 um.

@@ -10,11 +10,12 @@ The routed block, 502.8 x 264.4 um: partitions and SRAMs dark grey, clock trunk 
 
 ## Status
 
-The RTL of release 1.0 has three data faults, mended from 87938ca on (`runs/data_faults.rst`): a burst started just before the open burst's first beat was paired from the old burst's samples, the first beat of a cut burst enabled corrections for the burst that cut it, and a channel reset lost a coefficient commit that STATUS already showed as done. The mended design has no release yet.
+The RTL of release 1.0 has three data faults, mended from 87938ca on (`runs/data_faults.rst`): a burst started just before the open burst's first beat was paired from the old burst's samples, the first beat of a cut burst enabled corrections for the burst that cut it, and a channel reset lost a coefficient commit that STATUS already showed as done. The mended design has no release yet: its run of 4aa48aa gave SIGNOFF PASS at both levels, the top's under `--record` (below), but no `make -j2 signoff` of a commit that holds the top's renewed figures has run.
 
 * Its clean-checkout run, of 5d070ba, started at 04:27:26 UTC on 2026-12-24 (`runs/mended_layout.rst`). The partition's sign-off failed only on `record` (wire length 2.9% over the recorded figure); with its figures renewed by `signoff run --record` on that build (1c1a1d1) the partition gave SIGNOFF PASS, 27 passed. The top routed in detail (4 markers at the band's hot spot after 25 passes), and its routed ECO then stopped on `DRT-1231` at four tries, each on a new pin, so the one-site move does not cure it; the top has no sign-off, and the run ended at 08:29:38 with `signoff: stopped by ...` (`runs/mended_layout.rst`, section 4).
 * A second clean-checkout run, of 5cced85 (the routed ECO's reroute of 8387ee5 and 60a2a3c in place of the one-site move, and the lockup links' functional multicycle of 2f1050d), started at 13:08:00 UTC on 2026-12-24 after a first start at 10:14:08 had stopped at the top's placement (`runs/mended_layout.rst`, section 5). Its partition gave **SIGNOFF PASS, 28 passed**, the record included. The top reached its detailed route with setup +15.4 ps (clk_f) and +322.8 ps (clk_q) at SS at the hold stage and no clock net over 50 ps at SS on the global route; its detailed route ended with 2 markers after 25 passes (1 h 41 min), both on the band's hot-spot column; the routed ECO put in 14 hold cells, destroyed the wires of 842 nets (828 for pins at worker edges) and its route passed pass 0 (5,382 violations) and pass 1 (1,142), then stopped in pass 2 with `DRT-1231` on `SI` of `u_arbiter.channel[0].u_fifo.entry[3][5]`, a pin of one of the ECO's own hold nets, already routed anew, so the retry cannot cure it (`runs/mended_layout.rst`, section 5.2). The markers stage, the top's sign-off, the project checks and the hand-off views of this run had not run. Its ECO is 60a2a3c's only from the clone's update at 14:33, before the routed ECO began; the partition's ECO ran with 8387ee5's, which changed nothing there (it repaired nothing).
-* The top's `runs/signoff.csv` figures are release 1.0's, so a release of the mended design needs the top's `--record` on a completed build and then a clean-checkout run of the commit that holds it.
+* A third clean-checkout run, of 4aa48aa (the routed ECO's access test of `flow/lib/eco_access.tcl`), started at 16:09:57 UTC on 2026-12-24 at 86a94df; make was started again at 16:25:53 at 87f1756, and the clone brought to 4aa48aa at 16:53, before the top's routed ECO (`runs/mended_layout.rst`, section 6.3). Its partition gave **SIGNOFF PASS, 28 passed**, the record included (16:41 to 17:01). The top's routed ECO put in 14 hold cells, destroyed the wires of 576 nets and **routed in one session with no `DRT-1231`** (24 passes, 1 h 14 min, 1 marker left, which the markers stage removed); the GDS was written at 20:22:41. make was stopped as the top's sign-off began, and `signoff run --record` on that build gave **SIGNOFF PASS alabaster_dfe, 29 passed** (20:25 to 20:46; `record` not applicable under `--record`), with setup +42.4 ps and hold +3.6 ps, clock slew at TT 49.9 ps against 60 ps; its figures are in `runs/signoff.csv` from ca876a0 (section 6.4). The project checks and the hand-off views then ran on that build through the Makefile's `signoff` target with the levels left out (section 6.5).
+* A release needs one `make -j2 signoff` of a clean checkout of a commit that holds the renewed top figures (ca876a0 or later); it has not run.
 * `make signoff` now exits 1 unless both levels give SIGNOFF PASS and the project checks and hand-off views pass, and its last line names what stopped it.
 
 **Release 1.0 is declared on commit e208740.** One `make -j2 signoff` of a clean checkout of e208740, in an empty build folder at the Makefile's thread counts, gave SIGNOFF PASS at both levels, passed the project checks and the hand-off read-back, and `signoff run --release` passed at both levels on its build (`runs/release_1_0.rst`, section 10).

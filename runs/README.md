@@ -105,3 +105,7 @@ reached by that run.
 | mended design, partition (13:08 to 13:23, 2026-12-24) | 5cced85, same clone and folder, `make -j2 signoff` | dfe_channel | sign-off, **SIGNOFF PASS, 28 passed** (record included); layout equal to the run of 5d070ba | +31.5 / +282.0 (TT) / +334.5 (FF) | 0 | +7.2 | 0 | 0 router violations, drc pass | 6,074.2 | [mended_layout](mended_layout.rst), section 5.1 |
 | mended design, top (13:08 on, 2026-12-24) | 5cced85, same run; eco.tcl of 60a2a3c from 14:33 | alabaster_dfe | hold stage: 0 clock nets over 50 ps at SS, 4,076 delay cells; detailed route 2 markers after 25 passes (1 h 41 min); routed ECO: 14 hold cells, 842 nets rerouted, route past passes 0 and 1 (5,382, 1,142), then DRT-1231 in pass 2 on an ECO hold net's SI pin; no sign-off | +15.4 / - / +322.8 (hold stage) | 0 | n/r | 0 | n/r | 5,384.0 (hold stage) | [mended_layout](mended_layout.rst), section 5.2 |
 | ECO edge nets (14:20, 2026-12-24) | 60a2a3c's `eco_edge_nets` on that run's partition `detail.odb`, 1 thread | dfe_channel | 1,291 of 42,957 routed nets at 10 nm (5,440 at 100 nm); access points in the instance's frame | n/r | n/r | n/r | n/r | n/r | n/r | [mended_layout](mended_layout.rst), section 5.3 |
+| ECO access probes (16:44 to 16:52, 2026-12-24) | 87f1756 and 4aa48aa's `eco_access.tcl` on the partition `detail.odb` of the run below, 4 threads, scratch folder | dfe_channel | 308 of 42,957 routed nets with a wire on an exposed pin piece (5,516 pins with one); listing and move against a stubbed router; the partition's ECO rerun gives a byte-equal `eco.odb` | n/r | n/r | n/r | n/r | n/r | n/r | [mended_layout](mended_layout.rst), section 6.2 |
+| mended design, partition (16:09 to 17:01, 2026-12-24) | 86a94df clean clone, make restarted at 87f1756 (16:25), `make -j2 signoff` | dfe_channel | full flow and sign-off, **SIGNOFF PASS, 28 passed** (record included); layout equal to the run of 5cced85 | +31.5 / +282.0 (TT) / +334.5 (FF) | 0 | +7.2 | 0 | 0 router violations, drc pass | 6,074.2 | [mended_layout](mended_layout.rst), section 6.3 |
+| mended design, top (16:25 to 20:22, 2026-12-24) | same run, clone at 4aa48aa from 16:53 | alabaster_dfe | hold stage as in the run of 5cced85; detailed route 2 markers after 25 passes; routed ECO: 14 hold cells, 576 nets rerouted, **no DRT-1231**, 1 marker after 24 passes, removed by the markers stage; GDS 20:22 | +15.4 / - / +322.8 at the hold stage | 0 | n/r | 0 | 0 markers left | 73% at the hold stage (95,775 um2 of design area) | [mended_layout](mended_layout.rst), section 6.3 |
+| top record (20:25 to 20:46, 2026-12-24) | that build, `signoff run --record`, 12 threads (make stopped as the top's sign-off began) | alabaster_dfe | **SIGNOFF PASS, 29 passed**; `runs/signoff.csv` renewed (ca876a0) | +42.4 (SS) / +159.2 (TT) / +225.1 (FF) | 0 | +3.6 (FF) | 0 | 0 router violations, drc pass | 5,021.5 | [mended_layout](mended_layout.rst), section 6.4 |
