@@ -383,3 +383,31 @@ Changed in ``runs/signoff.csv`` against release 1.0's top: cell area
 to 14 (the lockup links' multicycle), hold slack 5.2 to 3.6 ps, power 108.46
 to 108.87 mW, setup slack 41.7 to 42.4 ps, synthesized cells 18,893 to
 19,171, timed endpoints 28,700 to 28,960, wire length 426,834 to 432,893 um.
+
+6.5 Project checks and hand-off views on that build
+---------------------------------------------------
+
+``make signoff SIGNOFF_LEVELS=build/lib/setup.done`` in the clone from
+20:51:22, that is the Makefile's ``signoff`` target with the levels left out
+(both levels' ``report.json`` were those of sections 6.3 and 6.4): the
+project checks one at a time beside the hand-off views, the thread counts of
+the Makefile. Lines read up to 21:29 (the target had not ended when this
+record was written):
+
+* flat timing (both netlists, sign-off's SPEF): SS setup +31.5 ps, hold
+  +5.6 ps; FF setup +240.4 ps, hold +3.6 ps; crossing report 76 pairs;
+  partition pins 3,904 checks, largest difference 17.8 ps (tolerance 20).
+* clock tree: **flat clk_f skew 57.9 ps at SS and 50.1 ps at FF** (limit
+  100 ps; the rebuild of bd7a72b read 128.8 and 101.9 ps); flat clk_q skew
+  78.9 and 69.3 ps; flat skew at crossing registers 87.8 ps (SS) and 58.8 ps
+  (FF); every per-level and flat line PASS at SS and FF.
+* scan: the partition's four chains (5,735 flops) shift; the top's chains
+  were in simulation.
+* hand-off: GDS, chains (36 chains, 52,392 flops at the top), SPEF equal to
+  sign-off's extraction at both levels, the partition's budgets and its
+  model against flat timing (largest difference 9.8 ps) and the partition's
+  read-back all PASS.
+
+Not yet read: the top's scan shift and ``scripts/scan_inputs.tcl`` (its
+lockup part, on a routed top for the first time), four-state, layout and
+feed points, and the top's hand-off read-back.
