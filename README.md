@@ -100,7 +100,7 @@ Closed since release 1.0: the three data faults (87938ca, each with a case that 
 
 Open, each with its figure (release 1.0 passed every sign-off check; `signoff/pending` is empty):
 
-* The mended design's release: neither the run of 5d070ba nor that of 5cced85 has reached the top's sign-off, the project checks or the hand-off views (above). The scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]`, -42.9 ps at SS in functional mode at the hold stage of 5d070ba, carries no data in that mode: from 2f1050d the lockup links have the scan_in ports' functional multicycle, and `scripts/scan_inputs.tcl` checks that each latch reaches only SI pins (its failing test has not yet run on a routed top).
+* The mended design's release: the run of 4aa48aa gave SIGNOFF PASS at both levels (the top's under `--record`, its figures now in `runs/signoff.csv`), TT clock slew 49.9 ps against 60 and flat clk_f skew 57.9 ps (SS) and 50.1 ps (FF) against 100; its project checks and hand-off views had not all reported when this was written (`runs/mended_layout.rst`, section 6.5), and no `make -j2 signoff` of a commit with the renewed figures has run. The scan link `scan_lockup_0_0` to `SI` of `ctl_data[155]`, -42.9 ps at SS in functional mode at the hold stage of 5d070ba, carries no data in that mode: from 2f1050d the lockup links have the scan_in ports' functional multicycle, and `scripts/scan_inputs.tcl` checks that each latch reaches only SI pins (on a routed top it runs in that run's checks, not yet read; its failing test has not run on a routed top).
 * Two control mutants of the new draw survive, with reasoning but no proof that no legal input shows them: the resampler's `out_current` stuck at 1 (partition) and `pair_first`'s mux output inverted in channel 6's shaping FIR (top) (`runs/mutants.rst`, section 5).
 * The routed ECO's handling of `DRT-1231` has had three forms. The one-site move (at 0c925e4) failed in the run of 5d070ba on four pins in turn; routing anew the nets with a pin across a first-pass worker's edge (at 60a2a3c) got the run of 5cced85 past pass 0 and then stopped in pass 2 on a pin of an ECO hold net. `flow/lib/eco_access.tcl` (from 87f1756) destroys the wires only of nets whose own wire lies on an exposed piece of one of their pins, at the edges of the first three passes, and moves the instance of a pin that stops a net routed anew (`runs/mended_layout.rst`, section 6). On the partition's routed database it selects 308 of 42,957 nets; whether it cures every stop at the top is only known from a full run.
 * Release 1.0's top placement stage has two outcomes on the same inputs (`optimize_mirroring` mirrors 7,820 or 7,821 instances), so a rebuild of e208740 can part from its layout from there on (`runs/release_1_0.rst`, section 10.2). The mirroring session of f61c135 has not yet been seen to repeat in two full runs.
