@@ -392,7 +392,7 @@ to 108.87 mW, setup slack 41.7 to 42.4 ps, synthesized cells 18,893 to
 (both levels' ``report.json`` were those of sections 6.3 and 6.4): the
 project checks one at a time beside the hand-off views, the thread counts of
 the Makefile. Lines read up to 21:29 (the target had not ended when this
-record was written):
+record was written, the hand-off views' end at 21:35 aside):
 
 * flat timing (both netlists, sign-off's SPEF): SS setup +31.5 ps, hold
   +5.6 ps; FF setup +240.4 ps, hold +3.6 ps; crossing report 76 pairs;
@@ -408,6 +408,9 @@ record was written):
   model against flat timing (largest difference 9.8 ps) and the partition's
   read-back all PASS.
 
-Not yet read: the top's scan shift and ``scripts/scan_inputs.tcl`` (its
-lockup part, on a routed top for the first time), four-state, layout and
-feed points, and the top's hand-off read-back.
+The hand-off views ended at 21:35:14 with 75 PASS lines and none failing,
+the top's read-back included (Liberty pins at every corner, 253 signal pins,
+pin sides, obstructions over the 502.848 x 264.400 um outline). Not yet
+read at 21:38, still running: the top's scan shift, ``scripts/scan_inputs.tcl``
+(its lockup part, on a routed top for the first time), four-state, layout
+and feed points; so the target's own verdict lines had not been printed.
