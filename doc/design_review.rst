@@ -106,8 +106,8 @@ S3   A FIFO overflow that drops the last beat of a     high      A port ``dm_abo
      burst, or a channel reset that clears the FIFO              with a closing beat (``dm_eob`` and ``dm_abort``  ``backpressure``.
      together with the closing beat, leaves the                  set, zero data) from a closing-beat register per
      demodulator with a burst that never ends, and               channel, sent after the channel's queued beats.
-     the demodulator cannot tell a cut burst from a              A channel reset does not clear that register.
-     whole one.
+     the demodulator cannot tell a cut burst from a              A channel reset replaces a pending closing beat
+     whole one.                                                  with one for the burst open on ``dm_``, if any.
 S4   The transposed Farrow resampler adds about r      medium    The output gain is the modem's gain times STEP =  Run ``boundary`` (output levels at
      inputs into each output, so its gain is r. The              1 / r, computed at burst start, so the level      4,394 and 4,395 ksym/s agree).
      output level changes with the rate and jumps by             does not depend on the resampling ratio.

@@ -332,9 +332,9 @@ the resampler accumulator is loaded as in section 2.5, a correction captured
 with it is discarded, the frequency offset and the gain are latched, and the
 beat counter is loaded with BURST_LENGTH. A burst still open at that edge stops
 at once without ``out_eob``. The first resampler output whose input is
-processed from that edge on is the first sample of the burst. Its first-sample
-flag carries a burst tag that the resampler toggles at each load, and the
-beat pairing begins only on a flag whose tag is the current burst's. The halfband,
+processed from that edge on is the first sample of the burst. Each load makes
+every first-sample flag still in flight stale, and the beat pairing begins
+only on a flag made since the latest load. The halfband,
 shaping FIR and beat pairing restart their phases with it, so it starts the
 first halfband pair, that pair's output starts the first shaping FIR pair, and
 that FIR output is the on-time sample of the first beat.
@@ -566,9 +566,10 @@ When a FIFO is full, the arriving beat is dropped and counted, the channel's
 overflow flag is set, and the rest of that burst is discarded. If the burst is
 open, a closing beat with ``dm_eob`` and ``dm_abort`` set and zero data follows
 once the channel's FIFO is empty. A burst cut short by the next burst start on
-its channel, or by a channel reset, gets the same closing beat. The closing
-beat is held per channel in logic that a channel reset does not clear, and it
-is sent while the channel is held. The exact rules are given in the
+its channel, or by a channel reset, gets the same closing beat. A channel
+reset replaces a pending closing beat with one for the burst that is open on
+``dm_``, if any, and that beat is sent while the channel is held. The exact
+rules are given in the
 Alabaster-DFE interface, section 4.3.
 
 The top's register banks (FIFO and queue entries, staging slices, ``ctl_``
