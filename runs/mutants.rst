@@ -121,3 +121,103 @@ on-time mutant's in section 4, so both stay listed as open. Coverage and
 mutants at both levels on 87938ca (2 threads): partition 30 of 30 and 18 of
 20 (survivor 93 above and the on-time mutant, ``dfe_output.v:151`` now), top
 30 of 30 and 19 of 20.
+
+6. The two survivors of section 5, settled
+==========================================
+
+Both were settled on 2026-12-24 on the RTL of 661dbda. The resampler mutant is
+proved to change no output. The shaping FIR mutant is told apart by a legal
+input at the top's ports, so it stays a survivor until a bench run carries
+that input.
+
+6.1 Resampler ``out_current`` stuck at 1, proved
+------------------------------------------------
+
+``tests/mutants/stale_flag_proof.sh`` proves the mutant with SymbiYosys in
+three steps, each from a start of zeros with resets free. The resampler's
+carries are a free input, so the proof covers every sequence of zero, one or
+two outputs per input, and with it every correction, STEP and timing offset.
+Loads are free as well. The proofs and their grounds are listed below.
+
+=================  ========================================================  ==========================================
+Proof              What it shows                                             Ground
+=================  ========================================================  ==========================================
+spacing            prefilter outputs, and so resampler inputs, are at        CIC and prefilter as written, with
+                   least 4 edges apart (a cover shows gaps of exactly 4)     reset and CIC_RATIO free in every cycle
+cone               between the resampler's ``out_current`` and the output    structural, on ``dfe_channel`` as written
+                   stage only current bits depend on it, so valid, first
+                   and data are the same in both versions there
+flags              every shaping FIR output has the same valid and first     resampler, halfband and shaping FIR, with
+                   bits in both versions, and the same current bit where     inputs 4 edges apart (PDR)
+                   it carries a first flag
+beats              the output stage reads a current bit only with a first    ``dfe_output`` as written, rounded
+                   flag, so the ports match                                  products cut to shared free inputs (PDR)
+=================  ========================================================  ==========================================
+
+Two controls must be told apart: the shaping FIR's ``out_current`` stuck at 1,
+where no newer flag can overtake a stale one, and the output stage with
+current bits that differ on first samples. With resampler inputs allowed 3
+edges apart, the flags proof also fails (frame 29), so the spacing carries
+the proof. The run gave:
+
+.. code-block:: text
+
+   PASS  resampler inputs at least 4 edges apart (CIC and prefilter, PDR, 0:00:00)
+   PASS  resampler inputs exactly 4 edges apart are reached (in step 48)
+   PASS  out_current reaches only current bits before the output stage
+   PASS  out_current mutant: shaping FIR outputs carry the same flags (PDR, 0:00:04)
+   PASS  output stage reads the current bit only with a first flag (PDR, 0:00:11)
+   PASS  control mutant (shaping FIR out_current stuck at 1): told apart, asserted in frame 30
+   PASS  control: a current bit that differs with a first flag is told apart, asserted in frame 35
+
+A first miter of the whole chain to the ports proved the mutant once in 1:53
+but ran past 10 minutes on the loaded machine, so the proof was split at the
+shaping FIR output. The script was seen to fail on a bad input: in a scratch
+copy of the RTL whose halfband does not restart its phase on a first flag, it
+printed ``FAIL  out_current mutant: shaping FIR flags not proved equal`` and
+exited 1. The script proves the built length of 24 taps, and the flags proof
+run by hand at 32 and 48 taps also held. Registers without a reset start at
+zero in both versions.
+
+6.2 Shaping FIR ``pair_first`` inverted, told apart
+---------------------------------------------------
+
+The reasoning of section 5 holds for corrections but misses the CIC restart.
+A write of CIC_RATIO restarts the CIC (the Alabaster-DFE specification,
+section 2.4), which moves the phase of the resampler inputs by any number of
+q-cycles, also when the ratio stays the same (codes 1 and 2 both give R = 4,
+and any change of the code restarts). When the restart falls between the burst's second and fourth
+resampler outputs and moves the phase by an odd number of cycles, the first
+shaping FIR pair has its two samples an odd number of edges apart, so the
+mutant tags it as not first. No later sample of the burst carries a first
+flag, so the mutant gives no beats for the burst at all. The top forwards the
+write at any time (the Alabaster-DFE interface, section 6.2).
+
+The input below tells it apart on channel 6 at 5,120 ksym/s. Cycles are
+TIMESTAMP values, with the packets of the setup sent from the release.
+
+=====  ====================================================================================================
+Cycle  Event
+=====  ====================================================================================================
+0 on   set 0 into store word 0; WRITE 0x12 STEP 0x095217D, 0x11 CIC_RATIO 2 and 0x10 NCO_FREQ for channel 6;
+       COEF_LOAD of set 0; CONTEXT_WRITE of modem 1 (0x05500200); BURST of modem 1, 3 symbols, start 400
+400    burst start, BURST_START on channel 6's ``ctl_`` in cycle 402
+406    WRITE header 0x16110000 (0x11, channel 6) on ``cfg_in_``
+407    data word 0x00000001 on ``cfg_in_``, CIC_RATIO on ``ctl_`` in cycle 410, CIC restart at edge 414
+417    first resampler output of the burst, the next in 425, first halfband output in 429
+447    resampler inputs resume 3 cycles later in phase (447, 451, ... against 400, 404, ... before)
+464    second halfband output, 35 cycles after the first
+480    first shaping FIR output: first flag set as written, clear in the mutant
+529    as written, ``dm_sob`` beat of channel 6 on ``dm_``, then beats in 585 and 637 (``dm_eob``)
+=====  ====================================================================================================
+
+The mutant gives no beat of the burst on ``dm_``. The data word 3 (R = 8, a
+change of rate) tells it apart in the same way. A WRITE of either value with its
+data word in cycle 407, 409, 411, 413, 415 or 417 kills the mutant. One in
+the even cycles between them, or in the other cycles tried (396 to 424), does
+not. The RTL as written matched the model in every one of these
+scratch runs, with the mutant made in channel 6 alone and also in all eight
+channels. At the partition the same write, captured 5 to 15 q-cycles (odd)
+after BURST_START, kills it as well. No bench run has a CIC_RATIO write during
+a burst, so a run with one is still to be added.
+
