@@ -1208,7 +1208,9 @@ def case_loop_high():
 def case_sync():
     """Syncs in reset, a long wait for the first sync after rst_n, syncs at
     every phase offset while running, samples marked invalid on channels 1
-    and 7, and a sync while channel 4 is in reset."""
+    and 7, and a sync while channel 4 is in reset. CIC_RATIO writes early in
+    the bursts of channels 1, 4 and 6 restart the CIC and split the first
+    shaping FIR pair an odd number of q-cycles apart."""
     from model import top
     offsets = [0.0, 0.5, 0.0, 0.0, -0.4, 0.0, 0.0, 0.2]
     table = block_table(offsets, [0, 0.3, 0, 0, 0.3, 0, 0, 0.3], 0.03, seed=91)
@@ -1230,14 +1232,25 @@ def case_sync():
         words += channel_words(k, 5120, block_centre(k))
         words += top.context_write(k, 7, context_word(0x222, 0, 0x200))
     words += top.burst(1, 7, 40, 300) + top.burst(7, 7, 8, 520)
+    words += channel_words(6, 5120, block_centre(6)) + top.context_write(6, 7, context_word(0x222, 0, 0x200))
+    words += top.burst(6, 7, 3, 400)
     case.send(0, words)
 
     # channel 4 held in reset across the sync at edge 6003
     case.send(timestamp_edge(case, release, 1300), top.write(0x01, 0x10))
     case.send(timestamp_edge(case, release, 1600), top.write(0x01, 0x00) + channel_words(4, 5120, block_centre(4))
               + top.burst(4, 7, 10, 1900))
+
+    # CIC restarts inside the first shaping FIR pair
+    # Code 1 keeps R = 4 and still restarts the CIC. Each header cycle puts
+    # the restart between the burst's second and fourth resampler outputs
+    # with an odd shift of the resampler input phase. The shift depends on
+    # the phase left by each channel's setup, so moving the setup packets
+    # moves the cycles that give an odd shift.
+    for k, header_cycle in ((1, 311), (6, 410), (4, 1902)):
+        case.send(timestamp_edge(case, release, header_cycle), top.write(0x11, 1, k))
     case.expect()
-    return case, "syncs in and out of phase, in reset and while running"
+    return case, "syncs in and out of phase, in reset and while running, CIC restarts in bursts"
 
 
 def case_block_reset():

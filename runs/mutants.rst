@@ -218,6 +218,58 @@ the even cycles between them, or in the other cycles tried (396 to 424), does
 not. The RTL as written matched the model in every one of these
 scratch runs, with the mutant made in channel 6 alone and also in all eight
 channels. At the partition the same write, captured 5 to 15 q-cycles (odd)
-after BURST_START, kills it as well. No bench run has a CIC_RATIO write during
-a burst, so a run with one is still to be added.
+after BURST_START, kills it as well.
+
+The top's ``sync`` run now carries this input. Its case adds a burst of three
+symbols on channel 6 at cycle 400 and a WRITE of CIC_RATIO 1 whose header is on
+``cfg_in_`` in cycle 410, with the data word in 411. The same write also falls
+early in the run's existing bursts of channel 1 (header in 311, start 300) and
+channel 4 (header in 1902, start 1900), so that a draw of the mutant in either
+of those channels is caught too. The killing cycles differ by channel because
+each channel's setup leaves its own CIC phase. Scratch variants of the case,
+with the header 4 cycles before to 24 cycles after each start, killed the
+mutant with the header in the even cycles 406 to 416 on channel 6, in the odd
+cycles 303 to 317 on channel 1, and in cycles 1898 to 1900, 1902 and 1904 on
+channel 4. The RTL as written passed all 29 variants. Channel 7's beats, which
+cross the ``adc_valid`` gap, are unchanged, and the run still ends at edge
+11,000. The model already restarted the CIC as the specification states, so
+only the case generator changed, and ``python3 model/cases.py sync`` rewrote
+the files of that case alone.
+
+The checks below were run from the clone's root on the RTL of 661dbda with the
+extended case, each as ``nice -n 10 signoff run signoff/alabaster_dfe.toml -j 3``
+with the options shown.
+
+.. code-block:: text
+
+   --only bench --out build/signoff/case-bench
+   PASS  bench        15 of 15 items passed, 19 s
+   --only coverage --out build/signoff/case-coverage
+   PASS  coverage     3 of 3 items passed, 21 s
+   lines pass 99.707 % (at least 90), 1360 of 1364 covered
+   branches pass 96.893 % (at least 90), 655 of 676 covered
+   --only mutants --out build/signoff/case-mutants
+   PASS  mutants      2 of 2 items passed, 503 s
+   all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   control pass 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   94,control,caught,test=sync,rtl/channel/dfe_shaping_fir.v:87: the value after
+   'pair_first <= in_first;' inverted, in the logic of u_channel_6.u_shaping_fir.pair_first
+
+The draw left no survivor. In three scratch copies of the clone, a second copy
+of ``dfe_channel`` and ``dfe_shaping_fir`` held the mutant as
+``pair_first <= ~((in_valid & ~input_phase) ? in_first : pair_first);``, and
+only one instance used it. The same bench command failed the ``sync`` run alone
+in each copy, and the other eleven runs passed.
+
+.. code-block:: text
+
+   u_channel_6  FAIL  bench        14 of 15 items passed, 16 s
+                BENCH FAIL edge 11000: channel 6: 0 of 3 expected beats arrived
+   u_channel_1  FAIL  bench        14 of 15 items passed, 18 s
+                BENCH FAIL edge 11000: channel 1: 0 of 40 expected beats arrived
+   u_channel_4  FAIL  bench        14 of 15 items passed, 19 s
+                BENCH FAIL edge 11000: channel 4: 0 of 10 expected beats arrived
+
+The gate-level runs of the changed case and the partition's sign-off were not
+run again. The partition's cases did not change.
 
