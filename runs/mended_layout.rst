@@ -414,3 +414,15 @@ pin sides, obstructions over the 502.848 x 264.400 um outline). Not yet
 read at 21:38, still running: the top's scan shift, ``scripts/scan_inputs.tcl``
 (its lockup part, on a routed top for the first time), four-state, layout
 and feed points; so the target's own verdict lines had not been printed.
+
+6.6 The rest of that target
+---------------------------
+
+Read in the next work period from the target's log: the top's scan shift
+passed (36 chains, 52,392 flops), and ``scripts/scan_inputs.tcl`` found the
+36 scan ports and the one lockup latch reaching SI pins only, on a routed top
+for the first time. Four-state passed on the RTL of both levels and on the
+partition's final netlist. The work period ended while four-state ran on the
+top's final netlist, so that check, the layout check and the feed-point check
+were not read in this run; the release make of 661dbda ran them on the same
+build (``runs/release_1_1.rst``, section 3).

@@ -109,3 +109,8 @@ reached by that run.
 | mended design, partition (16:09 to 17:01, 2026-12-24) | 86a94df clean clone, make restarted at 87f1756 (16:25), `make -j2 signoff` | dfe_channel | full flow and sign-off, **SIGNOFF PASS, 28 passed** (record included); layout equal to the run of 5cced85 | +31.5 / +282.0 (TT) / +334.5 (FF) | 0 | +7.2 | 0 | 0 router violations, drc pass | 6,074.2 | [mended_layout](mended_layout.rst), section 6.3 |
 | mended design, top (16:25 to 20:22, 2026-12-24) | same run, clone at 4aa48aa from 16:53 | alabaster_dfe | hold stage as in the run of 5cced85; detailed route 2 markers after 25 passes; routed ECO: 14 hold cells, 576 nets rerouted, **no DRT-1231**, 1 marker after 24 passes, removed by the markers stage; GDS 20:22 | +15.4 / - / +322.8 at the hold stage | 0 | n/r | 0 | 0 markers left | 73% at the hold stage (95,775 um2 of design area) | [mended_layout](mended_layout.rst), section 6.3 |
 | top record (20:25 to 20:46, 2026-12-24) | that build, `signoff run --record`, 12 threads (make stopped as the top's sign-off began) | alabaster_dfe | **SIGNOFF PASS, 29 passed**; `runs/signoff.csv` renewed (ca876a0) | +42.4 (SS) / +159.2 (TT) / +225.1 (FF) | 0 | +3.6 (FF) | 0 | 0 router violations, drc pass | 5,021.5 | [mended_layout](mended_layout.rst), section 6.4 |
+| release 1.1 (22:48:58, 2026-12-24, to 00:40:00, 2026-12-25) | 661dbda, `make -j2 signoff` in the clone and build folder of the run above (fast-forwarded from 4aa48aa) | both | partition's routed ECO redone (byte-equal), **SIGNOFF PASS** at both levels (28 and 30 passed, records included), project checks and hand-off views PASS, `signoff: PASS` | +31.5 (partition) / +42.4 (top), SS | 0 | +7.2 / +3.6 (FF) | 0 | 0 router violations, drc pass | 59.3% / 73.0% | [release_1_1](release_1_1.rst) |
+| release 1.1 `--release` (23:05 to 00:25) | that build, `signoff run --release`, 3 and 6 threads, own folders | both | **SIGNOFF PASS** at both levels, `"release": true` | +31.5 / +42.4 | 0 | +7.2 / +3.6 | 0 | drc pass | 6,074.2 / 5,021.5 | [release_1_1](release_1_1.rst), section 2 |
+| mutant proofs (to 23:24, 2026-12-24) | `tests/mutants/stale_flag_proof.sh` on the RTL of 661dbda, 1 thread | dfe_channel | resampler `out_current` stuck at 1 proved to change no output (PDR); the inverted `pair_first` told apart by a CIC_RATIO write during a burst | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst), section 6 |
+| `sync` case (23:32 to 23:49, 2026-12-24) | f5e5245's case on the RTL of 661dbda, `signoff run --only bench`, `coverage`, `mutants`, 3 threads | alabaster_dfe | bench PASS, coverage 99.7% and 96.9%, mutants 30 of 30 and 20 of 20 | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst), section 6.2 |
+| top sign-off of f5e5245 (00:31 to 00:54, 2026-12-25) | f5e5245 on the release 1.1 build, 12 threads | alabaster_dfe | **SIGNOFF PASS, 30 passed**, mutants 20 of 20 in control logic | +42.4 (SS) | 0 | +3.6 (FF) | 0 | drc pass | 5,021.5 | [release_1_1](release_1_1.rst), section 6 |
