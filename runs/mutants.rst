@@ -179,6 +179,30 @@ exited 1. The script proves the built length of 24 taps, and the flags proof
 run by hand at 32 and 48 taps also held. Registers without a reset start at
 zero in both versions.
 
+CI on a clean clone of 049f244 (00:55 to 01:20 UTC on 2026-12-25) stopped the
+output-stage proof at its 10-minute limit (exit 124, pdr at frame 809), on the
+same model that had been proved in 11 s and 84 s before. sby's pdr engine runs
+ABC's pdr with its anytime schedule (``-l``), whose run time depends on the
+clock: on that model, eleven runs of ``scorr; pdr -l`` (with or without
+``-v``) took 7 s to over 60 s, four of them over 60 s, and nineteen runs of
+``scorr; pdr`` took 5 to 8 s. The script now
+has sby write each miter's model with a one-step check and proves it with
+``yosys-abc -c "read_aiger ...; fold; strash; scorr; pdr"``, passing only on
+ABC's ``Property proved``. Four runs of the script took 19 to 21 s:
+
+.. code-block:: text
+
+   PASS  out_current mutant: shaping FIR outputs carry the same flags (scorr and PDR, 1 s)
+   PASS  output stage reads the current bit only with a first flag (scorr and PDR, 8 s)
+
+Each proof was seen to fail on a bad input, in scratch copies of the tree: a
+halfband that does not restart its phase on a first flag gave ``FAIL
+out_current mutant: shaping FIR flags not proved equal`` (ABC: output 2
+asserted in frame 33), and an output stage whose ``begin_pairs`` leaves out
+``scaled_first`` gave ``FAIL  output stage: current bits without a first flag
+not proved unread`` (output 0 asserted in frame 35); the script exited 1 in
+both.
+
 6.2 Shaping FIR ``pair_first`` inverted, told apart
 ---------------------------------------------------
 
