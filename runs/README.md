@@ -114,3 +114,5 @@ reached by that run.
 | mutant proofs (to 23:24, 2026-12-24) | `tests/mutants/stale_flag_proof.sh` on the RTL of 661dbda, 1 thread | dfe_channel | resampler `out_current` stuck at 1 proved to change no output (PDR); the inverted `pair_first` told apart by a CIC_RATIO write during a burst | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst), section 6 |
 | `sync` case (23:32 to 23:49, 2026-12-24) | f5e5245's case on the RTL of 661dbda, `signoff run --only bench`, `coverage`, `mutants`, 3 threads | alabaster_dfe | bench PASS, coverage 99.7% and 96.9%, mutants 30 of 30 and 20 of 20 | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst), section 6.2 |
 | top sign-off of f5e5245 (00:31 to 00:54, 2026-12-25) | f5e5245 on the release 1.1 build, 12 threads | alabaster_dfe | **SIGNOFF PASS, 30 passed**, mutants 20 of 20 in control logic | +42.4 (SS) | 0 | +3.6 (FF) | 0 | drc pass | 5,021.5 | [release_1_1](release_1_1.rst), section 6 |
+| CI (00:55 to 01:20, 2026-12-25) | 049f244, clean clone, empty HOME, `.ci/run` | both | CI, exit 1 in 1,507 s: `stale_flag_proof.sh`'s output-stage proof at its 10-minute limit (sby's pdr with the anytime schedule); every other step passed | n/r | n/r | n/r | n/r | n/r | n/r | [mutants](mutants.rst), section 6.1 |
+| CI (01:56 to 02:13, 2026-12-25) | 5b8d42b, clean clone, empty HOME, `.ci/run` | both | CI, exit 0 in 976 s; the top's mutants 20 of 20 in control logic on the `sync` case | n/r | n/r | n/r | n/r | n/r | n/r | |
